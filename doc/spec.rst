@@ -1,0 +1,479 @@
+Paddlefish-UPF specification
+============================
+
+Paddlefish-UPF terminates GTP-U tunnels for one 800G port group of a mobile
+user-plane gateway. Four lane partitions take outer GTP-U headers from the
+packet parser, check and walk them, look up the session by its TEID, select the
+highest-precedence packet-detection rule of the session, and strip the outer
+headers. One route partition finds the next hop of the inner IPv4 destination
+in a four-level trie for each packet. The top level holds the port registers,
+the route request arbiter, the response steering, an AHB-Lite slave on the
+fabric clock and the control decode. The subsystem accepts one header every
+four cycles on each lane, 1 Gpps at 1.0 GHz.
+
+The block is built in ASAP7 at 1.0 GHz as a two-level hierarchy. The ports and
+registers, and the outcome wherever two requests meet, are specified in
+:doc:`interface`. This document gives the function, the formats and the
+implementation plan.
+
+Levels
+------
+
+=========  ================  ==========================  =============  ======
+Level      Module            Instances                   Planned cells  SRAMs
+=========  ================  ==========================  =============  ======
+lane       ``lane``          ``u_lane0`` to ``u_lane3``  24,000         6
+route      ``route``         ``u_route``                 20,000         9
+top        ``paddlefish``                                10,000 own     0
+=========  ================  ==========================  =============  ======
+
+The lanes are one hardened block placed four times. Lanes 2 and 3 are mirrored
+(MY), so that the route interface of every lane faces the route partition.
+
+The parameter ``SESSION_WAYS`` of ``lane`` sets the number of session ways. Its
+value is 4 (the package constant ``paddlefish_pkg::SESSION_WAYS``), giving 33
+SRAM macros, and values from 2 to 6 are legal. Each way adds one 256x64 macro
+and about 250 cells to a lane. The header rate does not depend on it.
+
+Header processing
+-----------------
+
+Byte order
+~~~~~~~~~~
+
+A header arrives as four 256-bit beats, beat 0 first. Together they form a
+128-byte window. Byte ``b`` of the window is bits ``255-8*(b%32)`` down to
+``248-8*(b%32)`` of beat ``b/32``, so byte 0 is in bits 255:248 of beat 0.
+Multi-byte fields are big-endian (network order). The same byte order holds for
+the egress beat.
+
+Framing
+~~~~~~~
+
+``in_first`` marks beat 0 of a header. A header is complete when its fourth
+beat is taken. A beat without ``in_first`` that arrives while no header is open
+(after reset, or after the fourth beat) is discarded. A beat with ``in_first``
+that arrives while a header is open with fewer than four beats ends that header,
+which is processed with its missing beats taken as zero and leaves with
+exception code TRUNCATED. Note that such a header leaves only once the next
+``in_first`` beat arrives.
+
+Outer header checks
+~~~~~~~~~~~~~~~~~~~
+
+The window starts with an outer IPv4 header without options, a UDP header and a
+GTP-U header. The checks below are made in this order, and the first that fails
+gives the exception code. Offsets are window byte numbers.
+
+=====================  ======================================================
+Exception              Condition
+=====================  ======================================================
+TRUNCATED (1)          fewer than four beats, see Framing
+OUTER_IPV4 (2)         byte 0 is not 0x45, or byte 9 is not 17, or the
+                       fragment offset or MF bit (bytes 6 and 7, mask 0x3fff)
+                       is non-zero
+OUTER_UDP (3)          destination port (bytes 22 and 23) is not 2152
+GTPU (4)               byte 28 bits 7:5 are not 1 (version), or byte 28
+                       bit 4 (PT) is 0, or byte 29 (message type) is not 0xff
+EXT_LENGTH (5)         an extension header of length 0, see below
+EXT_CHAIN (6)          a fifth extension header, see below
+INNER_BOUNDS (7)       the inner header would start after byte 108, or its
+                       20 bytes end beyond the outer total length
+                       (bytes 2 and 3)
+INNER_IPV4 (8)         inner byte 0 bits 7:4 are not 4, or bits 3:0 are
+                       below 5
+SESSION_MISS (9)       no session way holds the TEID
+NO_RULE (10)           no rule of the session matches
+RULE_ACTION (11)       the selected rule's action is exception (2 or 3)
+=====================  ======================================================
+
+Extension header walk
+~~~~~~~~~~~~~~~~~~~~~
+
+Byte 28 holds the flags E (bit 2), S (bit 1) and PN (bit 0). When none of them
+is set, the inner header starts at byte 36. Otherwise the four optional bytes
+36 to 39 follow the mandatory header, and the walk starts at position 40 with
+the next extension header type in byte 39. When E is clear the type byte is
+not interpreted and the inner header starts at byte 40.
+
+The walk repeats these steps while the next type is not zero, with a count of
+headers seen starting at 0:
+
+1. If four headers have been seen, the packet is EXT_CHAIN.
+2. The length ``n`` is the byte at the position, in units of four bytes. If
+   ``n`` is 0, the packet is EXT_LENGTH.
+3. If position + 4n is above 108, the packet is INNER_BOUNDS. This also stops
+   a walk that would read beyond the window.
+4. If the type is 0x85 (PDU Session Container) and no QFI has been taken, the
+   QFI is bits 5:0 of the byte at position + 2.
+5. The next type is the byte at position + 4n - 1, the position moves to
+   position + 4n, and the count rises by one.
+
+The inner header starts at the final position, which is at most 108. Offsets are
+computed 12 bits wide, so a length of 255 cannot wrap. The inner header must
+also end inside the outer packet: final position + 20 must not exceed the outer
+total length, or the packet is INNER_BOUNDS.
+
+The inner fields are the protocol (inner byte 9), the source address (inner
+bytes 12 to 15) and the destination address (inner bytes 16 to 19).
+
+Session lookup
+~~~~~~~~~~~~~~
+
+The TEID is bytes 32 to 35. The set index is the XOR of its four bytes
+(``paddlefish_pkg::teid_hash``). Each way holds 256 entries, one per set.
+
+=========  ============  =============================================
+Bits       Field         Meaning
+=========  ============  =============================================
+31:0       teid          tunnel endpoint identifier
+37:32      list          rule list index, 0 to 63
+39:38      count         number of rules minus 1
+62:40      reserved      stored, read back, not interpreted
+63         valid         entry in use
+=========  ============  =============================================
+
+A way hits when its entry at the set is valid and holds the TEID. When several
+ways hit, the lowest way number wins.
+
+Packet-detection rules
+~~~~~~~~~~~~~~~~~~~~~~
+
+The rule store holds 64 lists of four rules. Rule ``k`` of list ``L`` is entry
+``4L + k``. A session with count field ``c`` uses rules 0 to ``c`` of its list.
+
+=========  ============  =================================================
+Bits       Field         Meaning
+=========  ============  =================================================
+31:0       src           inner source prefix
+63:32      dst           inner destination prefix
+69:64      src_len       source prefix length, 0 matches any, above 32 as 32
+71:70      reserved
+77:72      dst_len       destination prefix length, as src_len
+79:78      reserved
+87:80      proto         inner protocol
+88         proto_en      compare proto
+94:89      qfi           QFI
+95         qfi_en        compare QFI, which then must have been found
+103:96     precedence    lower value wins
+105:104    action        0 forward, 1 drop, 2 and 3 exception
+111:106    reserved
+117:112    vrf           VRF for the route lookup
+126:118    reserved
+127        valid         rule in use
+=========  ============  =================================================
+
+A rule matches when it is valid and every enabled field compares equal (a
+prefix of length ``m`` compares the top ``m`` bits). The matching rule with the
+lowest precedence wins, and a tie goes to the lower rule index. Reserved bits
+are stored and read back but not interpreted.
+
+Route lookup
+~~~~~~~~~~~~
+
+Every packet takes exactly one route lookup, so the responses return in request
+order. A packet with a selected rule looks up that rule's VRF and the inner
+destination. Any other packet looks up VRF 0 and address 0, and its route fields
+are reported as zero.
+
+The VRF table entry (28 bits):
+
+=========  ==============  ==============================================
+Bits       Field           Meaning
+=========  ==============  ==============================================
+17:0       default_hop     default next hop
+25:18      base            child base of the level-1 root node
+26         default_valid   default_hop is valid
+27         valid           VRF in use
+=========  ==============  ==============================================
+
+Each level ``L`` (1 to 4) has 64 nodes, each a 256-bit bitmap, and a child array
+of 256 entries. Bit ``b`` of a bitmap is bit ``b`` of the entry, so word ``w``
+of the entry holds bits ``32w+31`` to ``32w``. The root node of level 1 for VRF
+``v`` is node ``v``.
+
+The child entry (64 bits):
+
+=========  ==============  ==============================================
+Bits       Field           Meaning
+=========  ==============  ==============================================
+17:0       hop             next hop
+18         hop_valid       hop is valid
+24:19      node            node of the next level
+32:25      base            child base of that node
+33         node_valid      a next level exists
+63:34      reserved        stored, read back, not interpreted
+=========  ==============  ==============================================
+
+The lookup, in the reference model's terms:
+
+.. code-block:: text
+
+   if not vrf.valid: miss
+   best = vrf.default_hop if vrf.default_valid else none
+   node, base, active = v, vrf.base, true
+   for L in 1..4:
+     if active:
+       b = address byte L (bits 31:24 for level 1)
+       map = bitmap[L][node]
+       if map[b]:
+         child = child[L][(base + popcount(map[b-1:0])) mod 256]
+         if child.hop_valid: best = child.hop
+         if child.node_valid and L < 4: node, base = child.node, child.base
+         else: active = false
+       else: active = false
+   hit = best is not none, next hop = best or 0
+
+Result sideband
+~~~~~~~~~~~~~~~
+
+Each header leaves as one egress beat with a 64-bit result.
+
+=========  ==============  ==============================================
+Bits       Field           Meaning
+=========  ==============  ==============================================
+17:0       next_hop        route next hop, 0 on a miss
+18         route_hit       the lookup found a next hop
+24:19      vrf             VRF of the selected rule
+30:25      qfi             QFI of the first PDU Session Container
+31         qfi_valid       a QFI was found
+33:32      action          0 forward, 1 drop, 2 exception
+37:34      exception       exception code, 0 for none
+39:38      rule            index of the selected rule in its list
+40         session_hit     a way holds the TEID
+43:41      way             the way that hit
+51:44      set             session set index (TEID hash)
+58:52      offset          inner header offset in bytes
+61:59      extensions      extension headers walked
+63:62      rule_count      session count field
+=========  ==============  ==============================================
+
+Which fields are filled depends on the outcome. Fields not filled are zero.
+
+==========================  =======================================  =========
+Outcome                     Fields filled                            action
+==========================  =======================================  =========
+exceptions 1 to 7           exception                                2
+INNER_IPV4 (8)              exception, qfi, qfi_valid, offset,       2
+                            extensions, set, session_hit, way,
+                            rule_count
+SESSION_MISS (9)            as for 8                                 2
+NO_RULE (10)                as for 8                                 2
+a rule is selected          all; exception is 11 if its action is    rule's,
+                            2 or 3, else 0                           3 as 2
+==========================  =======================================  =========
+
+Egress data
+~~~~~~~~~~~
+
+For exceptions 1 to 7 the egress beat is beat 0 as received. Otherwise byte
+``j`` of the egress beat is window byte ``offset + j``, or zero where
+``offset + j`` is above 127.
+
+Ordering and rate
+-----------------
+
+Headers leave each lane in the order in which they entered it, one egress beat
+each. Lanes are independent. Each lane takes one beat a cycle while
+``in<i>_ready`` is high, so one header every four cycles. It lowers
+``in<i>_ready`` while it is in reset or clearing, while its header buffer (64
+entries) is full, for one packet slot around each rule-store access, and when
+the top holds the lane for a route table slot (see Route table accesses).
+
+Latency schedule
+----------------
+
+Cycle 0 is the cycle in which the top's ingress port register takes beat 3, with
+the beats arriving back to back. The cap from that edge to the edge after which
+``out<i>_valid`` presents the packet is 48 cycles, without contention. The plan:
+
+==============================================================  =======
+Step                                                            Cycle
+==============================================================  =======
+session set from the TEID hash (beat 1)                         0
+beat 3 in the lane input register                               1
+session read, way compare, rule 0 address                       2
+rules 0 to 3 read and registered                                4 to 7
+match, precedence select, lane request register                 8
+top arbiter register                                            9
+route input register, VRF and level-1 bitmap addresses          10
+four levels at six cycles, result select, route output register 34
+top steering register                                           35
+lane response register                                          36
+result with the header read ahead, lane egress register         37
+top egress port register                                        38
+==============================================================  =======
+
+The extension walk and the inner field extraction run on the second header
+register while the rules are read and deliver the inner fields by cycle 6. The
+margin of 10 cycles covers a third population count cycle and the queue delay
+that a route table access adds at full load.
+
+Route partition
+---------------
+
+The route partition is a fixed-latency pipeline that takes one lookup each cycle
+and never stalls. The response leaves the route output register 24 cycles after
+the request enters the route input register. The VRF entry and the level-1
+bitmap of node ``v`` are read in the same cycle. Each level reads the bitmap,
+counts the set bits below the byte's position in two cycles, adds the child base,
+and reads the child entry, six cycles a level. A lookup whose bitmap bit is clear
+rides the remaining levels as done, so every lookup has the same latency. Each
+memory is read at a fixed stage, so the pipeline has no memory conflict.
+
+Route table accesses
+~~~~~~~~~~~~~~~~~~~~
+
+The top's arbiter leaves one request slot empty for each route table access,
+and the access rides that slot with its table address. A write reaches each
+memory at the stage at which lookups read it, so a lookup sees every route
+table wholly as it was before or wholly as it is after the write, as its slot is
+before or after the write's slot. At full load the top makes up each taken slot
+by holding one lane's ``in<i>_ready`` low for one packet slot, the lanes taken
+in turn, so the request queues hold no lasting backlog.
+
+Partition interfaces
+--------------------
+
+Every signal that crosses a partition boundary is launched by a flop and
+captured by a flop, with only buffers between them.
+
+Lane ports
+~~~~~~~~~~
+
+=====================  ====  =====  =============================================
+Port                   Dir   Width  Use
+=====================  ====  =====  =============================================
+core_clk               in    1      clock
+core_rst_n             in    1      synchronous reset, active low, registered
+in_valid               in    1      ingress beat valid
+in_first               in    1      beat 0 of a header
+in_data                in    256    ingress beat
+in_ready               out   1      beat taken when valid and ready are high
+out_valid              out   1      egress beat valid
+out_data               out   256    realigned inner header
+out_result             out   64     result sideband
+out_ready              in    1      beat taken when valid and ready are high
+rreq_valid             out   1      route request, one cycle per request
+rreq_vrf               out   6      VRF
+rreq_addr              out   32     inner destination
+rreq_slot              out   6      header buffer slot
+rreq_credit            in    1      one request credit returned
+rrsp_valid             in    1      route response, one cycle per response
+rrsp_slot              in    6      slot of the request
+rrsp_hit               in    1      next hop found
+rrsp_nexthop           in    18     next hop
+cfg_valid              in    1      table access, one cycle
+cfg_write              in    1      write
+cfg_addr               in    14     word address in the lane's region
+cfg_wdata              in    32     write data
+cfg_ack                out   1      access done, one cycle
+cfg_rdata              out   32     read data, with cfg_ack
+cfg_error              out   1      access refused, with cfg_ack
+scan_en                in    1      scan shift
+test_mode              in    1      clock gates open
+scan_in                in    2      scan chain inputs
+scan_out               out   2      scan chain outputs
+=====================  ====  =====  =============================================
+
+The lane starts with 8 request credits after reset, spends one on each
+``rreq_valid`` and regains one on each ``rreq_credit``. Responses come back in
+request order, one per request, and are never refused.
+
+Route ports
+~~~~~~~~~~~
+
+=====================  ====  =====  =============================================
+Port                   Dir   Width  Use
+=====================  ====  =====  =============================================
+core_clk               in    1      clock
+core_rst_n             in    1      synchronous reset, active low, registered
+req_valid              in    1      lookup request
+req_vrf                in    6      VRF
+req_addr               in    32     destination address
+req_tag                in    8      lane (7:6) and slot (5:0)
+rsp_valid              out   1      lookup response, 24 cycles after the request
+rsp_tag                out   8      tag of the request
+rsp_hit                out   1      next hop found
+rsp_nexthop            out   18     next hop
+cfg_valid              in    1      table access, only in a cycle without
+                                    req_valid
+cfg_write, cfg_addr,   in           as for the lane
+cfg_wdata
+cfg_ack, cfg_rdata,    out          as for the lane
+cfg_error
+scan_en, test_mode,                 as for the lane
+scan_in, scan_out
+=====================  ====  =====  =============================================
+
+Configuration handshake
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top sends one access at a time to a partition (``cfg_valid`` for one cycle)
+and waits for its ``cfg_ack``. A partition answers every access exactly once.
+It sets ``cfg_error`` for an address that maps to no table in it, and for any
+access while it is clearing its tables after reset.
+
+Resets and clocks
+-----------------
+
+``core_clk`` runs at 1.0 GHz and ``fabric_clk`` at 500 MHz, asynchronous to
+each other. Both resets are asynchronous active-low inputs, and each is
+sampled by a plain two-flop synchronizer, so that both assertion and release
+are synchronous and every flop can be scanned. No flop has an asynchronous
+reset. The partitions see only ``core_clk``, and their ``core_rst_n`` is a
+registered copy of the top's synchronized core reset.
+
+Each reset must be held low for at least 16 fabric clock cycles (32 ns). This
+covers both synchronizers, the reset distribution registers, and the bridge
+handshake in both directions.
+
+After ``core_rst_n`` is released the lanes clear their session ways (256
+cycles) and the route clears its VRF table (64 cycles). The clear counts as
+part of reset. The rule store, bitmaps and child arrays are not cleared, and a
+valid session or VRF entry written afterwards must point only to entries that
+software has written.
+
+Scan
+----
+
+Every flop is a scan flop. In shift mode both clock ports carry the 100 MHz
+shift clock, ``scan_en`` is high, and every clock gate is held open.
+``test_mode`` also holds every clock gate open. Each level stitches its own
+chains by location, one clock domain to a chain, and no chain ends on the first
+stage of a synchronizer.
+
+============  ==========================================
+Chain         Domain
+============  ==========================================
+0, 1          lane 0
+2, 3          lane 1
+4, 5          lane 2
+6, 7          lane 3
+8, 9          route
+10            top, core clock
+11            top, fabric clock
+============  ==========================================
+
+Memories
+--------
+
+======================  =====================  ========  ========
+Use                     Macro                  Per lane  In route
+======================  =====================  ========  ========
+session way, 256x64     ``fakeram_256x64``     4
+rule store, 256x128     ``fakeram_256x128``    1
+header buffer, 64x256   ``fakeram7_64x256``    1
+VRF table, 64x28        ``fakeram7_64x28``               1
+level bitmap, 64x256    ``fakeram7_64x256``              4
+level children, 256x64  ``fakeram_256x64``               4
+======================  =====================  ========  ========
+
+Each macro sits behind a wrapper (``sram_256x64``, ``sram_256x128``,
+``sram_64x256``, ``sram_64x28``) with a single port: clock, chip enable, write
+enable, address, write data and read data. Read data appears after the rising
+edge that follows an enabled access and holds until the next enabled access. A
+read and a write to the same address in one access return the old data. Every
+macro input is driven by a flop. Read data may pass one short compare or select
+before its first flop. The macros have a typical timing view only, so every
+figure that rests on them is an estimate with a 10% derate on the macro.
