@@ -477,3 +477,89 @@ read and a write to the same address in one access return the old data. Every
 macro input is driven by a flop. Read data may pass one short compare or select
 before its first flop. The macros have a typical timing view only, so every
 figure that rests on them is an estimate with a 10% derate on the macro.
+
+Floorplan
+---------
+
+The outline is about three times as wide as it is tall. From west to east it
+holds lane 0, lane 1, the route partition, lane 2 and lane 3 in a row, with
+channels of at most 12 um between them. A strip along the north edge holds the
+ingress port registers, and a strip along the south edge holds the egress port
+registers, the arbiter and the steering. The AHB slave, the bridge, the control
+decode and the reset synchronizers sit at the west end. Ingress pins are on the
+north edge in lane order, egress pins on the south edge, the AHB-Lite port and
+the fabric clock on the west edge, ``core_clk`` and ``core_rst_n`` at the centre
+of the south edge, and the scan ports on the east edge.
+
+The partitions route up to M6 and take their supplies on M6. The top routes
+signals up to M7 and uses M8 and M9 for power. M7 is vertical, so the top can
+cross a partition only vertically, and horizontal top-level buses run in the
+strips.
+
+Partition sizes
+~~~~~~~~~~~~~~~
+
+The utilization targets count macro area in. With the planned cell counts at
+0.14 um2 a cell:
+
+=========  =========  ===========  ============  ===========  ==============
+Level      Cells      Cell area    Macro area    Utilization  Core area
+=========  =========  ===========  ============  ===========  ==============
+lane       24,000     3,360 um2    5,769 um2     54%          16,900 um2
+route      20,000     2,800 um2    9,121 um2     52%          22,900 um2
+=========  =========  ===========  ============  ===========  ==============
+
+At a height near 175 um a lane is then about 97 um wide and the route about
+131 um. The die is near 585 x 190 um. The outline is fixed at RTL freeze from
+the cell area of the first routed pass.
+
+Lane
+~~~~
+
+Data flows from the north edge (ingress) to the south edge (egress). The four
+session ways (16.72 x 42 um each) stand abutted in a column along the west edge,
+168 um of the 175 um height, mirrored so that their pins face east. The rule
+store (16.72 x 84 um) and the header buffer (33.25 x 46.8 um) stand along the
+east edge with their pins facing west. The logic lies between the two columns.
+The route interface is on the east edge, so lanes 2 and 3, placed mirrored, face
+the route partition with it. The clock pin is at the centre of the south edge.
+
+Route
+~~~~~
+
+Requests enter and responses leave at the south edge. Levels 1 and 2 run up the
+west side and levels 3 and 4 down the east side. On each side the two bitmaps
+(33.25 x 46.8 um) stand along the outer edge and the two child arrays (16.72 x
+42 um) in an inner column, with the level logic in a channel of 12 um between
+them, so both macros of a level face that level's logic. A single column of
+bitmap, child, bitmap and child arrays would be 177.6 um tall, more than the
+partition. The VRF table (14.63 x 6 um) and the input and output registers sit
+in the middle of the south edge.
+
+Clock plan
+----------
+
+Each partition builds its own tree from its ``core_clk`` pin to its flops and
+SRAM clock pins, to one insertion target that lane and route share (about
+250 ps). The top's tree runs from the ``core_clk`` port along the south strip
+to the five partition clock pins, and is balanced so that the top's own flops
+arrive with the partitions' flops. Insertion from the port to any flop or SRAM
+clock pin is at most 600 ps, and the skew across both levels at most 100 ps,
+both measured on the flat design. SRAM clock pins stay on the register tree and
+may arrive up to 40 ps ahead of the mean at SS (about 22 ps at FF), which eases
+hold on their inputs. Registers on the two sides of a partition boundary are
+kept within about 30 ps of each other. Clock gates sit near the root of their
+branch.
+
+Hold buffers must stay under 10% of cell area. With 5% OCV at FF about 2% is
+expected for the 3,000 boundary bits, about 1.5% for the 4,200 SRAM inputs and
+about 2.5% for scan shift paths, 6% in all.
+
+Power plan
+----------
+
+Each partition has its own grid up to M6, with its supply pins on M6. The top
+adds M7 straps over the partitions and a mesh on M8 and M9, fed at bump
+locations on M9. The static drop limit of 2% per rail is shared as 1.5% for the
+top and 0.5% for each partition, because the drops of the two levels add. Each
+SRAM counts 2.5 mW at full access rate.

@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+reviewers who had no part in it and worked concrete cases through it. Each row
+gives the failing case that was shown, its severity, the fix now in the plan and
+in :doc:`spec`, and the test or run that covers it. Bench runs are named by their
+``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With registered macro inputs and outputs the session, rule and route
+       chain came to 48 or 49 cycles against the cap of 48.
+     - serious
+     - Level-1 root at the VRF's own index, so the VRF and level-1 bitmap reads
+       overlap; six-cycle levels with a two-cycle population count; one short
+       select after a read; the header read ahead of its response; route table
+       accesses carry their address on the request bus. The schedule ends in
+       cycle 38.
+     - bench ``latency`` (``latency_cycles``, at most 48), with and without a
+       route table write in flight
+   * - DR-2
+     - At full load each route table access took a request slot that no idle
+       slot ever drained, so latency grew by a cycle for each access.
+     - minor
+     - The top makes up each taken slot by holding one lane's ``in<i>_ready``
+       low for one packet slot, the lanes in turn.
+     - bench ``routeslots``: a route write every 1,000 cycles at full rate,
+       latency back to its uncontended value, accepted headers counted
+   * - DR-3
+     - At full rate the next header's beat 1 replaced the current one before
+       the walk had found the inner offset.
+     - minor
+     - Two header registers in ``lane_ingress``, one filling while the other is
+       parsed and realigned.
+     - bench ``backtoback``: alternating headers with and without a PDU Session
+       Container, distinct inner headers
+   * - DR-4
+     - A core reset during a rule-store write left HREADYOUT low for good; a
+       fabric reset alone made the next access complete early with stale data.
+     - serious
+     - A reset of either domain resets both bridge halves; each half starts
+       with its view of the other "in reset"; an access in flight ends with
+       ERROR, wholly applied or not at all; resets last at least 16 fabric
+       cycles.
+     - bench ``bridgereset``: each reset alone and both together in every
+       fabric cycle of a read and a write, then an access in the first cycle
+       after release
+   * - DR-5
+     - A core reset after beats 0 and 1 misframed the lane for good, and a ready
+       flop that fell only on reset took a beat that the reset then dropped.
+     - serious
+     - ``in<i>_first`` marks beat 0 and the lane ignores beats until one carries
+       it; every ready is low from the cycle before its logic enters reset.
+     - bench ``corereset``: reset at each beat position, next 100 results
+       against the model
+   * - DR-6
+     - An extension length that put the inner header at byte 112 read beyond
+       the window, and one at byte 128 wrapped a 7-bit offset to byte 0.
+     - serious
+     - The inner header starts at byte 108 at the latest and ends inside the
+       outer length; a zero-length extension is an exception; offsets are 12
+       bits wide.
+     - bench ``exceptions``: extension lengths totalling 17, 18, 22 and 255
+       words, a length of 0, a chain of five, outer length one byte short
+   * - DR-7
+     - A packet 20 cycles after release hit a session left from before the
+       reset, and an AHB write 11 cycles after release was wiped by the clear.
+     - minor
+     - The clear counts as part of reset: ``in<i>_ready`` stays low and table
+       accesses get ERROR until it ends.
+     - bench ``corereset``: full session table, reset, then a packet and a
+       write in the first cycle after release
+   * - DR-8
+     - Asynchronously asserted synchronizers fed synchronous resets, so the
+       first edge could go metastable, and the flops could not be scanned.
+     - minor
+     - Plain two-flop synchronizers (``sync_2ff``) for both resets, scanned like
+       every other flop.
+     - sign-off crossings check on the reset synchronizers; bench
+       ``resetrandom`` sweeps the reset phase against both clocks
+   * - DR-9
+     - Mask, adder tree, base and final add of the population count took about
+       1,026 ps at SS against 1,000 ps.
+     - serious
+     - A two-cycle count inside six-cycle levels, with room for a third.
+     - route placed at SS; the path from the bitmap register to the child
+       address flop is read in the run record
+   * - DR-10
+     - A column of bitmap, child, bitmap and child arrays is 177.6 um tall in a
+       175 um partition.
+     - serious
+     - Bitmaps along the outer edge and child arrays in an inner column on each
+       side, with the level logic in a channel between.
+     - route floorplan run with macro placement; early sign-off run and the
+       project's floorplan check
+   * - DR-11
+     - Session address at 1, read at 2, register at 3 and rule addresses at 4 to
+       7 put the select at 10 rather than 9.
+     - minor
+     - Folded into the schedule of DR-1.
+     - as DR-1
+   * - DR-12
+     - Each session way moves the total by about 1%, so the parameter can
+       hardly steer the size, and 5 or 6 ways do not fit the west column.
+     - minor
+     - Stated in the plan; ``SESSION_WAYS`` stays at 4 unless the first
+       synthesis shows another value nearer the planned size.
+     - cell count of the first synthesis, recorded with the chosen value
+   * - DR-13
+     - At FF, 5% OCV on about 225 ps of non-common clock adds about 22 ps on
+       some 3,000 boundary bits; with scan this costs about 6% of cell area in
+       hold buffers.
+     - minor
+     - Hold signed off with 5% OCV at SS and FF; boundary registers within about
+       30 ps of each other; the hold-buffer share counted against the 10% cap.
+     - flat FF timing with derates after hold repair, hold-buffer share reported
