@@ -73,7 +73,7 @@ taken before the reset appears after it.
 
 Latency, from the edge at which the ingress port takes beat 3 to the edge after
 which ``out<i>_valid`` presents that header, is at most 48 cycles with egress
-ready and no other traffic (38 by the plan).
+ready and no other traffic (39 by the plan).
 
 AHB-Lite slave
 --------------
@@ -153,7 +153,8 @@ bitmap, level L, n     0x4000 + 0x800 (L-1) + 32 n (n < 64)         8
 child, level L, e      0x8000 + 0x800 (L-1) + 8 e (e < 256)         2
 =====================  ===========================================  ==========
 
-Word ``k`` of an entry holds entry bits ``32k+31`` to ``32k``.
+Word ``k`` of an entry holds entry bits ``32k+31`` to ``32k``. Bits 31:28 of a VRF
+word are not stored and read as 0.
 
 Wide entries
 ~~~~~~~~~~~~

@@ -296,26 +296,30 @@ session read, way compare, rule 0 address                       2
 rules 0 to 3 read and registered                                4 to 7
 match, precedence select, lane request register                 8
 top arbiter register                                            9
-route input register, VRF and level-1 bitmap addresses          10
-four levels at six cycles, result select, route output register 34
-top steering register                                           35
-lane response register                                          36
-result with the header read ahead, lane egress register         37
-top egress port register                                        38
+route port register                                             10
+VRF and level-1 bitmap addresses                                11
+four levels at six cycles, result select, route output register 35
+top steering register                                           36
+lane response register                                          37
+result with the header read ahead, lane egress register         38
+top egress port register                                        39
 ==============================================================  =======
 
 The extension walk and the inner field extraction run on the second header
 register while the rules are read and deliver the inner fields by cycle 6. The
-margin of 10 cycles covers a third population count cycle and the queue delay
-that a route table access adds at full load.
+route partition takes its inputs straight into a port register, one cycle more
+than the plan's schedule, because no logic may sit between a partition edge and
+its first flop. The margin of 9 cycles covers a third population count cycle and
+the queue delay that a route table access adds at full load.
 
 Route partition
 ---------------
 
 The route partition is a fixed-latency pipeline that takes one lookup each cycle
-and never stalls. The response leaves the route output register 24 cycles after
-the request enters the route input register. The VRF entry and the level-1
-bitmap of node ``v`` are read in the same cycle. Each level reads the bitmap,
+and never stalls. The request and any table access are taken straight into the
+port register, and the response leaves the route output register 25 cycles
+later. The VRF entry and the level-1 bitmap of node ``v`` are read in the same
+cycle, from the register that follows the port register. Each level reads the bitmap,
 counts the set bits below the byte's position in two cycles, adds the child base,
 and reads the child entry, six cycles a level. A lookup whose bitmap bit is clear
 rides the remaining levels as done, so every lookup has the same latency. Each
@@ -392,7 +396,7 @@ req_valid              in    1      lookup request
 req_vrf                in    6      VRF
 req_addr               in    32     destination address
 req_tag                in    8      lane (7:6) and slot (5:0)
-rsp_valid              out   1      lookup response, 24 cycles after the request
+rsp_valid              out   1      lookup response, 25 cycles after the request
 rsp_tag                out   8      tag of the request
 rsp_hit                out   1      next hop found
 rsp_nexthop            out   18     next hop
