@@ -93,11 +93,13 @@ A transfer gets a two-cycle ERROR response (``ahb_hreadyout`` low with
   reset or clearing its tables,
 - either reset arrives while it is in flight.
 
-Other transfers get OKAY. ID and STATUS answer with one wait state. Every other
-access crosses to the core clock and inserts wait states until it is done:
-about 10 fabric cycles for a top register or a session entry, up to 14 for a
-rule-store access, and about 25 for a route table access. The slave takes one
-transfer at a time.
+Other transfers get OKAY. ID and STATUS answer with one wait state, and errors
+that the fabric side decides (size, alignment, ``ahb_haddr[31:20]``, writes to
+ID or STATUS) at once. Every other access crosses to the core clock and inserts
+wait states until it is done. At a fabric clock of 500 MHz these are 6 to 7 for
+a counter, 7 to 9 for an error that the core side decides, 9 to 13 for a
+session or rule access and 17 to 23 for a route table access. The slave takes
+one transfer at a time.
 
 Address map
 ~~~~~~~~~~~
@@ -192,10 +194,13 @@ Fabric reset alone
 
 The core keeps processing headers. An AHB access in flight ends with ERROR, and
 a write in flight has been applied wholly or not at all. ``ahb_hreadyout`` is
-low from the cycle after the synchronized reset takes effect until the reset is
-released and the core half of the bridge is idle, and the slave takes no
-transfer in that time. ``ahb_hreadyout`` is high again within 16 fabric cycles
-after ``fabric_rst_n`` is released, with ``core_clk`` running.
+low from the third or fourth fabric edge after ``fabric_rst_n`` falls until the
+reset is released and the core half of the bridge is idle, and the slave takes
+no transfer in that time. ``ahb_hreadyout`` is high again within 16 fabric
+cycles after ``fabric_rst_n`` is released, with ``core_clk`` running. The slave
+cannot tell whether a data phase was left open by the reset, so it always ends
+the reset with a two-cycle ERROR response, which a master without a transfer in
+its data phase ignores.
 
 Both resets
 ~~~~~~~~~~~

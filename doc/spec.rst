@@ -334,13 +334,38 @@ memory at the stage at which lookups read it, so a lookup sees every route
 table wholly as it was before or wholly as it is after the write, as its slot is
 before or after the write's slot. At full load the top makes up each taken slot
 by holding one lane's ``in<i>_ready`` low for one packet slot, the lanes taken
-in turn, so the request queues hold no lasting backlog.
+in turn, so the request queues hold no lasting backlog. The hold is made only
+when a request was waiting as the slot was taken. It lasts four cycles and
+starts in the second cycle after the slot, lanes 0 to 3 in turn.
+
+Top level
+---------
+
+Each ingress and egress port has a port register and one skid register, so a
+beat a cycle passes with every ready registered. Each lane has a request queue
+of 8 entries in the top, matching its 8 credits, with a bypass that puts a lone
+request into the arbiter register in the next cycle. The arbiter grants one
+request a cycle, round-robin over the lanes with a waiting request. A credit is
+returned in the cycle in which the lane's entry is granted. Route responses are
+steered to the lane that tag bits 7:6 name through one register. One set of
+configuration address and data registers drives every partition, with a valid
+and an acknowledge for each.
+
+The AHB slave hands each access to the core clock through a four-phase handshake
+with two-flop synchronizers in both directions, the address and data held
+stable while they cross. After a core reset, STATUS bit 0 rises once all four
+lanes report their clear done and 128 cycles have passed for the route's clear
+of 64 cycles.
 
 Partition interfaces
 --------------------
 
-Every signal that crosses a partition boundary is launched by a flop and
-captured by a flop, with only buffers between them.
+Every signal that crosses a partition boundary is launched by a flop, and no
+combinational path crosses a level. The partitions take every input straight
+into a flop. The top captures three lane outputs through one level of enable or
+select logic: ``in_ready`` and ``out_valid`` into the load enables of its port
+registers, and ``rreq_valid`` into the arbiter's bypass. Registering them first
+would add a cycle to the ready loop and to the schedule.
 
 Lane ports
 ~~~~~~~~~~

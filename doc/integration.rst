@@ -1,0 +1,48 @@
+Paddlefish-UPF integration notes
+================================
+
+Partition port budgets
+----------------------
+
+Every signal that crosses a partition boundary is launched by a flop and
+captured by a flop, with only buffers of the top between them. A boundary path
+therefore has three parts: flop to port in the launching partition, port to
+port through the top, and port to flop in the capturing partition. At 1.0 GHz
+with 30 ps of setup uncertainty the three share 970 ps.
+
+=============================  =======  ============================================
+Part                           Budget   Contents at SS with 5% derate
+=============================  =======  ============================================
+flop to port, launching side   320 ps   clock to output (about 60 ps), output
+                                        buffer and wire to the pin
+port to port, top              330 ps   repeated buffers over the longest route,
+                                        about 300 um from a lane's edge through a
+                                        channel and the south strip
+port to flop, capturing side   320 ps   input buffer, wire and setup
+=============================  =======  ============================================
+
+Each partition therefore sees 650 ps outside it on every port: an output delay
+of 1000 - 350 = 650 ps leaves 320 ps after uncertainty for its flop to port
+paths, and an input delay of 650 ps leaves the same for its port to flop paths.
+The minimum delays are 0, so each partition repairs hold on its own ports
+against a launch at the same clock edge. Hold across a boundary, where the
+insertion delays of the two partitions and the top differ, is judged on the
+flat design.
+
+Budgets count from the mean clock arrival at the partition's registers. The
+clock plan keeps registers on the two sides of a boundary within about 30 ps of
+each other, and that skew comes out of the top's 330 ps.
+
+=================================  ==================  ===================
+Ports                              Functional mode     Shift mode
+=================================  ==================  ===================
+data, control, configuration,      650 ps in and out,  2.0 ns in and out,
+scan chains, registered reset      0 minimum           0 minimum
+``scan_en``, ``test_mode``         0 ps                2.0 ns
+=================================  ==================  ===================
+
+``scan_en`` and ``test_mode`` are constant in functional mode. Their input delay
+of 0 lets the flow, which times one constraint set with both signals free, build
+their buffer trees over the whole period while it repairs hold on the shift
+paths. Sign-off holds both signals by case analysis in each mode. Every port is
+driven by ``BUFx2_ASAP7_75t_L`` and loaded with 5 fF, as at the top.
