@@ -51,14 +51,13 @@
       "rtl/top_request_queue.sv",
       "rtl/top_reset.sv",
       "rtl/top_steering.sv",
+      "rtl/top_event_counter.sv",
       "rtl/paddlefish.sv",
       "tb/paddlefish_model.sv",
       "tb/paddlefish_stimulus.sv",
       "tb/paddlefish_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload"

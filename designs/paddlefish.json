@@ -34,6 +34,7 @@
     "rtl/top_request_queue.sv",
     "rtl/top_reset.sv",
     "rtl/top_steering.sv",
+    "rtl/top_event_counter.sv",
     "rtl/paddlefish.sv"
   ],
   "inc": [],
@@ -68,9 +69,7 @@
       "tb/paddlefish_stimulus.sv",
       "tb/paddlefish_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [

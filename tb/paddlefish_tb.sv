@@ -1,0 +1,2261 @@
+interface paddlefish_ports;
+
+  import paddlefish_pkg::*;
+
+  logic core_clk;
+  logic fabric_clk;
+  logic core_rst_n;
+  logic fabric_rst_n;
+
+  logic in_valid [LANES];
+  logic in_first [LANES];
+  logic [255:0] in_data [LANES];
+  logic in_ready [LANES];
+  logic out_valid [LANES];
+  logic [255:0] out_data [LANES];
+  logic [63:0] out_result [LANES];
+  logic out_ready [LANES];
+
+  logic ahb_hsel;
+  logic [31:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [2:0] ahb_hburst;
+  logic [3:0] ahb_hprot;
+  logic ahb_hmastlock;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [31:0] ahb_hrdata;
+
+  logic scan_en;
+  logic test_mode;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  // clock settings and the input copy event
+  real core_period;
+  real fabric_period;
+  real fabric_phase;
+  real fabric_stretch;
+  event apply;
+
+endinterface
+
+package paddlefish_bench;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import paddlefish_pkg::*;
+  import paddlefish_model::*;
+  import paddlefish_stimulus::*;
+
+  localparam int RESET_FABRIC_CYCLES = 16;
+  localparam int CLEAR_CYCLES = 256;
+  localparam int READY_BOUND = 300;
+  localparam int HREADYOUT_BOUND = 16;
+  localparam int RESET_ACTS = 10;
+  localparam int FABRIC_RESET_ACTS = 4;
+
+  typedef struct {
+    bit first;
+    logic [255:0] data;
+  } beat_t;
+
+  typedef struct {
+    egress_t expected;
+    header_t header;
+    longint complete_cycle;
+    longint number;
+    int route_end;
+  } pending_t;
+
+  class upf_bench;
+
+    virtual paddlefish_ports ports;
+
+    // run settings
+
+    string test_name;
+    int seed;
+    real core_period;
+    real fabric_period;
+    real fabric_phase;
+    real core_sample;
+    real fabric_sample;
+
+    upf_model model;
+    scenario scene;
+    random_source random;
+    random_source noise;
+    lane_framer framer [LANES];
+
+    int errors;
+    longint cycle;
+    longint fabric_cycle;
+    bit checking;
+    bit fabric_checking;
+    int reset_events;
+
+    // ingress side
+
+    beat_t source [LANES][$];
+    bit feeding [LANES];
+    int fault_percent;
+    int gap_percent [LANES];
+    int stall_percent [LANES];
+    bit seen_ready [LANES];
+    bit taken_now [LANES];
+    int beat_index [LANES];
+    longint accepted [LANES];
+    longint ready_low_cycles [LANES];
+
+    // egress side and scoreboard
+
+    pending_t pending [LANES][$];
+    bit seen_valid [LANES];
+    logic [255:0] seen_data [LANES];
+    logic [63:0] seen_result [LANES];
+    longint present_cycle [LANES];
+    longint delivered [LANES];
+    longint delivered_total;
+    int latency_max;
+    int window_latency_max;
+    longint exception_seen [16];
+    longint action_seen [4];
+    longint high_offset_seen;
+    longint route_hit_seen;
+    longint way_seen [8];
+    longint route_end_seen [6];
+
+    // resets as the two clock domains see them
+
+    bit core_level;
+    longint core_assert_cycle;
+    longint core_release_cycle;
+    bit release_watch;
+    bit ready_since_release [LANES];
+    bit fabric_level;
+    bit core_level_fabric;
+    int fabric_reset_edges;
+    longint last_release_fabric;
+    bit readyout_watch;
+    int master_idle_steps;
+    bit ahb_active;
+    ahb_batch ahb_requests[$];
+    event ahb_request_event;
+    event ahb_finished_event;
+
+    // reporting
+
+    // inputs reach the design only through the copy in the module
+    function automatic void apply();
+      -> ports.apply;
+    endfunction
+
+    function automatic void fail(input string message);
+      errors++;
+      if (errors <= 40) begin
+        $display("ERROR at %0.3f ns: %s", $realtime, message);
+      end
+      if (errors == 40) begin
+        $display("ERROR further errors are counted, not printed");
+      end
+    endfunction
+
+    function automatic string describe(input logic [63:0] result);
+      string text;
+      text = $sformatf("exception %0d action %0d hop %05h hit %0d vrf %0d qfi %0d valid %0d rule %0d ",
+                       result[RES_EXCEPTION_LSB +: 4], result[RES_ACTION_LSB +: 2],
+                       result[RES_NEXTHOP_LSB +: NEXTHOP_BITS], result[RES_ROUTE_HIT], result[RES_VRF_LSB +: 6],
+                       result[RES_QFI_LSB +: 6], result[RES_QFI_VALID], result[RES_RULE_LSB +: 2]);
+      text = {text, $sformatf("session %0d way %0d set %02h offset %0d extensions %0d count %0d",
+                              result[RES_SESSION_HIT], result[RES_WAY_LSB +: 3], result[RES_SET_LSB +: 8],
+                              result[RES_OFFSET_LSB +: 7], result[RES_EXT_COUNT_LSB +: 3],
+                              result[RES_RULE_COUNT_LSB +: 2])};
+      return text;
+    endfunction
+
+    function automatic logic [255:0] noise_beat();
+      logic [255:0] beat;
+      for (int k = 0; k < 8; k++) begin
+        beat[32 * k +: 32] = noise.next();
+      end
+      return beat;
+    endfunction
+
+    // scoreboard
+
+    function automatic void expect_header(input int lane, input header_t header);
+      pending_t item;
+      if (!checking) begin
+        return;
+      end
+      model.touched_unknown = 1'b0;
+      model.unknown_place = "";
+      model.route_end = 5;
+      item.expected = model.evaluate(lane, header);
+      item.route_end = model.route_end;
+      if (model.touched_unknown) begin
+        fail($sformatf("bench fault: lane %0d header %0d depends on %s, which was never written whole",
+                       lane, accepted[lane], model.unknown_place));
+      end
+      item.header = header;
+      item.complete_cycle = header.truncated ? -1 : cycle;
+      item.number = accepted[lane];
+      accepted[lane]++;
+      pending[lane].push_back(item);
+    endfunction
+
+    function automatic void take_beat(input int lane);
+      header_t done[$];
+      if (ports.in_first[lane]) begin
+        beat_index[lane] = 0;
+      end else if (framer[lane].open) begin
+        beat_index[lane] = framer[lane].beats;
+      end else begin
+        beat_index[lane] = -1;
+      end
+      framer[lane].push(ports.in_first[lane], ports.in_data[lane], done);
+      foreach (done[k]) begin
+        expect_header(lane, done[k]);
+      end
+    endfunction
+
+    function automatic void take_egress(input int lane);
+      pending_t item;
+      int latency;
+      if (!checking) begin
+        return;
+      end
+      delivered[lane]++;
+      delivered_total++;
+      if (pending[lane].size() == 0) begin
+        fail($sformatf("lane %0d: egress beat with no header pending, seen %s", lane, describe(seen_result[lane])));
+        return;
+      end
+      item = pending[lane].pop_front();
+      model.count_egress(lane, item.expected.result);
+      if (seen_result[lane] !== item.expected.result || seen_data[lane] !== item.expected.data) begin
+        fail($sformatf("lane %0d header %0d: result or data differs\n  expected %s\n  seen     %s\n  expected data %064h\n  seen data     %064h\n  window %0256h",
+                       lane, item.number, describe(item.expected.result), describe(seen_result[lane]),
+                       item.expected.data, seen_data[lane], item.header.window));
+      end
+      exception_seen[item.expected.result[RES_EXCEPTION_LSB +: 4]]++;
+      action_seen[item.expected.result[RES_ACTION_LSB +: 2]]++;
+      way_seen[item.expected.result[RES_WAY_LSB +: 3]] += item.expected.result[RES_SESSION_HIT];
+      route_hit_seen += item.expected.result[RES_ROUTE_HIT];
+      if (item.expected.result[RES_EXCEPTION_LSB +: 4] inside {EXC_NONE, EXC_RULE_ACTION}) begin
+        route_end_seen[item.route_end]++;
+      end
+      if (item.expected.result[RES_OFFSET_LSB +: 7] > 7'd96) begin
+        high_offset_seen++;
+      end
+      if (item.complete_cycle >= 0) begin
+        latency = int'(present_cycle[lane] - item.complete_cycle);
+        if (latency > latency_max) begin
+          latency_max = latency;
+        end
+        if (latency > window_latency_max) begin
+          window_latency_max = latency;
+        end
+      end
+    endfunction
+
+    function automatic void push_window(input int lane, input logic [1023:0] window);
+      beat_t beat;
+      for (int b = 0; b < BEATS; b++) begin
+        beat.first = (b == 0);
+        beat.data = window[1023 - 256 * b -: 256];
+        source[lane].push_back(beat);
+      end
+    endfunction
+
+    function automatic void push_beat(input int lane, input bit first, input logic [255:0] data);
+      beat_t beat;
+      beat.first = first;
+      beat.data = data;
+      source[lane].push_back(beat);
+    endfunction
+
+    function automatic void drive_ingress(input int lane, input bit taken);
+      beat_t beat;
+      if (feeding[lane] && source[lane].size() < 8) begin
+        push_window(lane, scene.window_for(lane, fault_percent));
+      end
+      if (ports.in_valid[lane] && !taken) begin
+        return;
+      end
+      if (source[lane].size() > 0 && !(gap_percent[lane] > 0 && noise.chance(gap_percent[lane]))) begin
+        beat = source[lane].pop_front();
+        ports.in_valid[lane] = 1'b1;
+        ports.in_first[lane] = beat.first;
+        ports.in_data[lane] = beat.data;
+      end else begin
+        ports.in_valid[lane] = 1'b0;
+        ports.in_first[lane] = noise.chance(50);
+        ports.in_data[lane] = noise_beat();
+      end
+    endfunction
+
+    // core reset release
+    function automatic void core_released();
+      for (int i = 0; i < LANES; i++) begin
+        pending[i].delete();
+        framer[i].clear();
+        ready_since_release[i] = 1'b0;
+      end
+      model.core_reset();
+      release_watch = 1'b1;
+    endfunction
+
+    // core cycle, after its rising edge
+    function automatic void core_step();
+      bit ingress_taken;
+      bit egress_taken;
+      cycle++;
+
+      if (ports.core_rst_n !== core_level) begin
+        core_level = ports.core_rst_n;
+        if (!ports.core_rst_n) begin
+          core_assert_cycle = cycle;
+          model.core_ready = 1'b0;
+        end else begin
+          core_release_cycle = cycle;
+          if (checking) begin
+            core_released();
+          end
+        end
+      end
+      if (!ports.core_rst_n && cycle - core_assert_cycle == RESET_ACTS) begin
+        checking = 1'b1;
+      end
+
+      for (int i = 0; i < LANES; i++) begin
+        // transfers at this edge
+        ingress_taken = ports.in_valid[i] && seen_ready[i];
+        egress_taken = seen_valid[i] && ports.out_ready[i];
+        taken_now[i] = ingress_taken;
+        if (ingress_taken) begin
+          take_beat(i);
+        end
+        if (egress_taken) begin
+          take_egress(i);
+        end
+
+        // an egress beat holds until taken
+        if (checking && ports.core_rst_n && seen_valid[i] && !ports.out_ready[i] &&
+            (!ports.out_valid[i] || ports.out_data[i] !== seen_data[i] || ports.out_result[i] !== seen_result[i])) begin
+          fail($sformatf("lane %0d: egress beat changed or left before it was taken", i));
+        end
+        if (ports.out_valid[i] && (!seen_valid[i] || egress_taken)) begin
+          present_cycle[i] = cycle;
+        end
+        seen_valid[i] = ports.out_valid[i];
+        seen_data[i] = ports.out_data[i];
+        seen_result[i] = ports.out_result[i];
+        seen_ready[i] = ports.in_ready[i];
+        if (!ports.in_ready[i]) begin
+          ready_low_cycles[i]++;
+        end
+
+        // ports around a core reset
+        if (checking && !ports.core_rst_n && cycle - core_assert_cycle >= RESET_ACTS) begin
+          if (ports.in_ready[i]) begin
+            fail($sformatf("lane %0d: in_ready high %0d cycles into core reset", i, cycle - core_assert_cycle));
+          end
+          if (ports.out_valid[i]) begin
+            fail($sformatf("lane %0d: out_valid high %0d cycles into core reset", i, cycle - core_assert_cycle));
+          end
+        end
+        if (checking && ports.core_rst_n && release_watch) begin
+          if (ports.in_ready[i] && cycle - core_release_cycle < CLEAR_CYCLES) begin
+            fail($sformatf("lane %0d: in_ready rose %0d cycles after core reset release, before the session clear",
+                           i, cycle - core_release_cycle));
+          end
+          if (ports.in_ready[i]) begin
+            ready_since_release[i] = 1'b1;
+          end
+          if (cycle - core_release_cycle == READY_BOUND && !ready_since_release[i]) begin
+            fail($sformatf("lane %0d: in_ready still low %0d cycles after core reset release", i, READY_BOUND));
+          end
+        end
+
+        drive_ingress(i, ingress_taken);
+        ports.out_ready[i] = !(stall_percent[i] > 0 && noise.chance(stall_percent[i]));
+      end
+      if (release_watch && cycle - core_release_cycle >= READY_BOUND) begin
+        release_watch = 1'b0;
+      end
+      apply();
+    endfunction
+
+    // fabric cycle, after its rising edge
+    function automatic void fabric_step();
+      if (ports.fabric_rst_n !== fabric_level) begin
+        fabric_level = ports.fabric_rst_n;
+        if (ports.fabric_rst_n) begin
+          last_release_fabric = fabric_cycle;
+          readyout_watch = fabric_checking;
+        end
+      end
+      if (ports.core_rst_n !== core_level_fabric) begin
+        core_level_fabric = ports.core_rst_n;
+        if (ports.core_rst_n) begin
+          last_release_fabric = fabric_cycle;
+          readyout_watch = fabric_checking;
+        end
+      end
+      if (!ports.fabric_rst_n && fabric_reset_edges == FABRIC_RESET_ACTS) begin
+        fabric_checking = 1'b1;
+      end
+      if (!fabric_checking) begin
+        return;
+      end
+
+      // held from the fourth edge
+      if (!ports.fabric_rst_n && fabric_reset_edges >= FABRIC_RESET_ACTS && ports.ahb_hreadyout) begin
+        fail($sformatf("ahb_hreadyout high after fabric edge %0d of a fabric reset", fabric_reset_edges));
+      end
+
+      // back within the bound
+      if (readyout_watch && ports.fabric_rst_n && ports.core_rst_n) begin
+        if (ports.ahb_hreadyout) begin
+          readyout_watch = 1'b0;
+        end else if (fabric_cycle - last_release_fabric >= HREADYOUT_BOUND) begin
+          fail($sformatf("ahb_hreadyout still low %0d fabric cycles after a reset release", HREADYOUT_BOUND));
+          readyout_watch = 1'b0;
+        end
+      end
+
+      // idle bus, zero-wait OKAY
+      if (ahb_active) begin
+        master_idle_steps = 0;
+      end else begin
+        master_idle_steps++;
+      end
+      if (ports.fabric_rst_n && ports.core_rst_n && fabric_cycle - last_release_fabric > 24 && master_idle_steps >= 2 &&
+          (!ports.ahb_hreadyout || ports.ahb_hresp)) begin
+        fail("idle AHB bus without a zero-wait OKAY");
+      end
+    endfunction
+
+    // AHB-Lite master
+
+    function automatic void ahb_fail(input string message);
+      if (fabric_checking) begin
+        fail(message);
+      end
+    endfunction
+
+    task automatic fabric_tick();
+      @(posedge ports.fabric_clk);
+      #(fabric_sample);
+    endtask
+
+    function automatic void present(input ahb_item item);
+      ports.ahb_hsel = item.select;
+      ports.ahb_htrans = item.trans;
+      ports.ahb_haddr = item.address;
+      ports.ahb_hwrite = item.write;
+      ports.ahb_hsize = item.size;
+      ports.ahb_hburst = 3'(noise.below(8));
+      ports.ahb_hprot = 4'(noise.below(16));
+      ports.ahb_hmastlock = noise.chance(10);
+      item.reset_mark = reset_events;
+      item.start_core = cycle;
+      item.start_fabric = fabric_cycle;
+      apply();
+    endfunction
+
+    function automatic void present_idle();
+      ports.ahb_hsel = noise.chance(20);
+      ports.ahb_htrans = 2'b00;
+      ports.ahb_haddr = noise.next();
+      ports.ahb_hwrite = noise.chance(50);
+      ports.ahb_hsize = 3'd2;
+      apply();
+    endfunction
+
+    function automatic void finish_item(input ahb_item item, input bit response, input logic [31:0] data,
+                                        input bit error_first);
+      bit expected_error;
+      logic [31:0] expected;
+      logic [31:0] mask;
+      item.done = 1'b1;
+      item.error = response;
+      item.read_data = data;
+      item.end_core = cycle;
+      item.end_fabric = fabric_cycle;
+      if (!item.select || !item.trans[1]) begin
+        if (response || item.waits != 0) begin
+          ahb_fail($sformatf("AHB %s transfer at %08h got wait states or ERROR",
+                         item.select ? "IDLE or BUSY" : "unselected", item.address));
+        end
+        return;
+      end
+      if (response && !error_first) begin
+        ahb_fail($sformatf("AHB ERROR at %08h without its first cycle (ahb_hreadyout low)", item.address));
+      end
+      if (reset_events != item.reset_mark || !ports.core_rst_n || !ports.fabric_rst_n) begin
+        item.disturbed = 1'b1;
+        return;
+      end
+      if (!item.checked) begin
+        return;
+      end
+      expected_error = model.access(item.write, item.address, item.size, item.write_data, expected, mask);
+      if (expected_error != response) begin
+        ahb_fail($sformatf("AHB %s %08h size %0d: expected %s, seen %s", item.write ? "write" : "read", item.address,
+                       item.size, expected_error ? "ERROR" : "OKAY", response ? "ERROR" : "OKAY"));
+      end else if (!item.write && !response && ((data ^ expected) & mask) != 32'd0) begin
+        ahb_fail($sformatf("AHB read %08h: expected %08h (mask %08h), seen %08h", item.address, expected, mask, data));
+      end
+    endfunction
+
+    // transfers in order, each address during the previous data phase when pipelined
+    task automatic ahb_run(input ahb_batch batch, input bit pipelined);
+      ahb_item address_item;
+      ahb_item data_item;
+      int next;
+      bit ready_before;
+      bit response_before;
+      bit error_first;
+      logic [31:0] data_before;
+      address_item = null;
+      data_item = null;
+      next = 0;
+      error_first = 1'b0;
+      ahb_active = 1'b1;
+      while (next < batch.items.size() || address_item != null || data_item != null) begin
+        if (address_item == null && next < batch.items.size() && (pipelined || data_item == null) && ports.fabric_rst_n) begin
+          address_item = batch.items[next];
+          next++;
+          present(address_item);
+        end else if (address_item == null) begin
+          present_idle();
+        end
+        ready_before = ports.ahb_hreadyout;
+        response_before = ports.ahb_hresp;
+        data_before = ports.ahb_hrdata;
+        fabric_tick();
+
+        // a fabric reset abandons the bus
+        if (!ports.fabric_rst_n) begin
+          if (data_item != null) begin
+            data_item.aborted = 1'b1;
+            data_item.done = 1'b1;
+          end
+          if (address_item != null) begin
+            address_item.aborted = 1'b1;
+            address_item.done = 1'b1;
+          end
+          while (next < batch.items.size()) begin
+            batch.items[next].aborted = 1'b1;
+            batch.items[next].done = 1'b1;
+            next++;
+          end
+          data_item = null;
+          address_item = null;
+          break;
+        end
+
+        if (data_item != null) begin
+          if (ready_before) begin
+            finish_item(data_item, response_before, data_before, error_first);
+            data_item = null;
+            error_first = 1'b0;
+          end else begin
+            if (error_first) begin
+              ahb_fail($sformatf("AHB ERROR first cycle at %08h not followed by its second", data_item.address));
+            end
+            error_first = response_before;
+            data_item.waits++;
+            if (data_item.waits > 400) begin
+              ahb_fail($sformatf("AHB transfer at %08h still waiting after 400 fabric cycles", data_item.address));
+              data_item.aborted = 1'b1;
+              data_item.done = 1'b1;
+              data_item = null;
+              address_item = null;
+              break;
+            end
+          end
+        end else if (!ready_before && response_before && ports.fabric_rst_n && ports.core_rst_n &&
+                     fabric_cycle - last_release_fabric > 24) begin
+          ahb_fail("AHB ERROR response with no transfer in its data phase");
+        end
+        if (ready_before && address_item != null) begin
+          data_item = address_item;
+          data_item.waits = 0;
+          address_item = null;
+          ports.ahb_hwdata = data_item.write ? data_item.write_data : noise.next();
+          apply();
+        end else if (address_item != null) begin
+          address_item.waits++;
+          if (address_item.waits > 400) begin
+            ahb_fail($sformatf("AHB address phase at %08h not taken after 400 fabric cycles", address_item.address));
+            address_item.aborted = 1'b1;
+            address_item.done = 1'b1;
+            address_item = null;
+            break;
+          end
+        end
+      end
+      present_idle();
+      ahb_active = 1'b0;
+    endtask
+
+    // One process owns the bus and the runs post batches to it. Every caller of a timed task gets its own
+    // copy of the task's code, so the master stays in one caller.
+    task automatic ahb_server();
+      ahb_batch batch;
+      forever begin
+        while (ahb_requests.size() == 0) begin
+          @(ahb_request_event);
+        end
+        batch = ahb_requests.pop_front();
+        ahb_run(batch, batch.pipelined);
+        batch.finished = 1'b1;
+        -> ahb_finished_event;
+      end
+    endtask
+
+    task automatic ahb_submit(input ahb_batch batch, input bit pipelined);
+      batch.pipelined = pipelined;
+      ahb_requests.push_back(batch);
+      -> ahb_request_event;
+      while (!batch.finished) begin
+        @(ahb_finished_event);
+      end
+    endtask
+
+    task automatic ahb_transfer(input ahb_item item);
+      ahb_batch batch;
+      batch = new();
+      batch.items.push_back(item);
+      ahb_submit(batch, 1'b0);
+    endtask
+
+    task automatic ahb_write(input logic [31:0] address, input logic [31:0] data);
+      ahb_item item;
+      item = new(1'b1, address, data);
+      ahb_transfer(item);
+    endtask
+
+    task automatic ahb_read(input logic [31:0] address, output logic [31:0] data);
+      ahb_item item;
+      item = new(1'b0, address, 32'd0);
+      ahb_transfer(item);
+      data = item.read_data;
+    endtask
+
+    task automatic ahb_load(input write_t writes[$]);
+      ahb_batch batch;
+      ahb_item item;
+      batch = new();
+      foreach (writes[k]) begin
+        item = new(1'b1, writes[k].address, writes[k].data);
+        batch.items.push_back(item);
+      end
+      ahb_submit(batch, 1'b1);
+    endtask
+
+    task automatic write_entry(input logic [31:0] address, input logic [255:0] entry, input int words);
+      write_t writes[$];
+      write_t one;
+      for (int k = 0; k < words; k++) begin
+        one.address = address + 32'd4 * k;
+        one.data = entry[32 * k +: 32];
+        writes.push_back(one);
+      end
+      ahb_load(writes);
+    endtask
+
+    // whole entry, word 0 first, unpredicted
+    task automatic read_entry(input logic [31:0] address, input int words, output logic [255:0] entry,
+                              output bit error);
+      ahb_batch batch;
+      ahb_item item;
+      batch = new();
+      for (int k = 0; k < words; k++) begin
+        item = new(1'b0, address + 32'd4 * k, 32'd0);
+        item.checked = 1'b0;
+        batch.items.push_back(item);
+      end
+      ahb_submit(batch, 1'b0);
+      entry = '0;
+      error = 1'b0;
+      foreach (batch.items[k]) begin
+        entry[32 * k +: 32] = batch.items[k].read_data;
+        error = error | batch.items[k].error | batch.items[k].aborted;
+      end
+      for (int p = 0; p < PARTITIONS; p++) begin
+        model.holding_known[p] = '0;
+      end
+    endtask
+
+    task automatic read_checked(input logic [31:0] address, input int words);
+      ahb_batch batch;
+      ahb_item item;
+      batch = new();
+      for (int k = 0; k < words; k++) begin
+        item = new(1'b0, address + 32'd4 * k, 32'd0);
+        batch.items.push_back(item);
+      end
+      ahb_submit(batch, 1'b1);
+    endtask
+
+    // time
+
+    task automatic core_wait(input int count);
+      repeat (count) @(posedge ports.core_clk);
+      #(core_sample + 0.01);
+    endtask
+
+    task automatic fabric_wait(input int count);
+      repeat (count) @(posedge ports.fabric_clk);
+      #(fabric_sample + 0.01);
+    endtask
+
+    // resets
+
+    task automatic reset_pulse(input bit core, input bit fabric);
+      reset_events++;
+      if (core) begin
+        ports.core_rst_n = 1'b0;
+      end
+      if (fabric) begin
+        ports.fabric_rst_n = 1'b0;
+      end
+      apply();
+      #(RESET_FABRIC_CYCLES * fabric_period);
+      if (core) begin
+        ports.core_rst_n = 1'b1;
+      end
+      if (fabric) begin
+        ports.fabric_rst_n = 1'b1;
+      end
+      apply();
+    endtask
+
+    // STATUS poll after a core reset
+    task automatic wait_ready();
+      ahb_item item;
+      longint release_cycle;
+      core_wait(2);
+      release_cycle = core_release_cycle;
+      forever begin
+        item = new(1'b0, 32'h0000_0000 + 32'(REG_STATUS), 32'd0);
+        item.checked = 1'b0;
+        ahb_transfer(item);
+        if (item.aborted || item.error) begin
+          fail("STATUS read answered with ERROR");
+        end else if (item.read_data[31:1] != 31'd0) begin
+          fail($sformatf("STATUS reads %08h, bits 31:1 must be zero", item.read_data));
+        end
+        if (item.read_data[0] && !item.error) begin
+          if (item.end_core - release_cycle < CLEAR_CYCLES) begin
+            fail($sformatf("STATUS ready %0d core cycles after release, before the table clear",
+                           item.end_core - release_cycle));
+          end
+          break;
+        end
+        if (item.start_core - release_cycle > READY_BOUND + 2) begin
+          fail($sformatf("STATUS not ready %0d core cycles after core reset release", READY_BOUND));
+          break;
+        end
+      end
+      model.core_ready = 1'b1;
+    endtask
+
+    task automatic power_on();
+      #(RESET_FABRIC_CYCLES * fabric_period + 0.1);
+      ports.core_rst_n = 1'b1;
+      ports.fabric_rst_n = 1'b1;
+      apply();
+      wait_ready();
+    endtask
+
+    task automatic load_scene(input int sessions_per_lane, input bit full);
+      longint start;
+      int routes;
+      scene.build(sessions_per_lane, full);
+      start = cycle;
+      routes = 0;
+      foreach (scene.writes[k]) begin
+        routes += int'(scene.writes[k].address[19:16] == 4'd5);
+      end
+      ahb_load(scene.writes);
+      $display("tables loaded: %0d writes, %0d of them route, in %0d core cycles", scene.writes.size(), routes,
+               cycle - start);
+    endtask
+
+    task automatic reload_sessions();
+      write_t writes[$];
+      foreach (scene.writes[k]) begin
+        if (model.decode(scene.writes[k].address).place inside {PLACE_SESSION, PLACE_VRF}) begin
+          writes.push_back(scene.writes[k]);
+        end
+      end
+      ahb_load(writes);
+    endtask
+
+    task automatic start_feeding(input int faults);
+      fault_percent = faults;
+      for (int i = 0; i < LANES; i++) begin
+        feeding[i] = 1'b1;
+      end
+    endtask
+
+    // stop at a header boundary and empty
+    task automatic drain(input int limit);
+      int waited;
+      bit busy;
+      for (int i = 0; i < LANES; i++) begin
+        feeding[i] = 1'b0;
+      end
+      waited = 0;
+      do begin
+        core_wait(1);
+        waited++;
+        busy = 1'b0;
+        for (int i = 0; i < LANES; i++) begin
+          busy = busy | (source[i].size() != 0) | ports.in_valid[i] | (pending[i].size() != 0);
+        end
+      end while (busy && waited < limit);
+      for (int i = 0; i < LANES; i++) begin
+        if (source[i].size() != 0 || ports.in_valid[i]) begin
+          fail($sformatf("lane %0d: %0d beats not taken after %0d cycles", i, source[i].size() + int'(ports.in_valid[i]),
+                         limit));
+        end
+        if (pending[i].size() != 0) begin
+          fail($sformatf("lane %0d: %0d headers never left, the first is header %0d", i, pending[i].size(),
+                         pending[i][0].number));
+        end
+      end
+      core_wait(40);
+    endtask
+
+    task automatic check_counters();
+      for (int i = 0; i < LANES; i++) begin
+        read_checked(32'(REG_PACKETS) + 32'd4 * i, 1);
+        read_checked(32'(REG_EXCEPTIONS) + 32'd4 * i, 1);
+      end
+    endtask
+
+    function automatic void summary();
+      $display("headers in %0d %0d %0d %0d, out %0d %0d %0d %0d", accepted[0], accepted[1], accepted[2], accepted[3],
+               delivered[0], delivered[1], delivered[2], delivered[3]);
+      $display("exceptions seen 0..11: %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", exception_seen[0],
+               exception_seen[1], exception_seen[2], exception_seen[3], exception_seen[4], exception_seen[5],
+               exception_seen[6], exception_seen[7], exception_seen[8], exception_seen[9], exception_seen[10],
+               exception_seen[11]);
+      $display("actions forward %0d, drop %0d, exception %0d", action_seen[0], action_seen[1], action_seen[2]);
+      $display("route hits %0d, offsets above 96 %0d, session ways %0d %0d %0d %0d", route_hit_seen, high_offset_seen,
+               way_seen[0], way_seen[1], way_seen[2], way_seen[3]);
+      $display("route walks ending at a clear bit of level 1 to 4: %0d %0d %0d %0d, at a leaf %0d, invalid VRF %0d",
+               route_end_seen[0], route_end_seen[1], route_end_seen[2], route_end_seen[3], route_end_seen[4],
+               route_end_seen[5]);
+    endfunction
+
+    task automatic finish_run();
+      summary();
+      if (errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+      end
+      $finish;
+    endtask
+
+    // shared steps
+
+    function automatic int sum_accepted();
+      longint total;
+      total = 0;
+      for (int i = 0; i < LANES; i++) begin
+        total += accepted[i];
+      end
+      return int'(total);
+    endfunction
+
+    // one lane empty
+    task automatic settle(input int lane, input int limit);
+      int waited;
+      waited = 0;
+      while ((source[lane].size() != 0 || ports.in_valid[lane] || pending[lane].size() != 0) && waited < limit) begin
+        core_wait(1);
+        waited++;
+      end
+      if (waited >= limit) begin
+        fail($sformatf("lane %0d: header still in flight after %0d cycles", lane, limit));
+      end
+    endtask
+
+    // directed header, checked against its intent
+    function automatic logic [1023:0] directed(input int lane, input packet_t packet, input int intended);
+      logic [1023:0] window;
+      header_t header;
+      egress_t outcome;
+      window = window_builder::build_window(packet, random);
+      header.window = window;
+      header.truncated = 1'b0;
+      outcome = model.evaluate(lane, header);
+      if (intended >= 0 && int'(outcome.result[RES_EXCEPTION_LSB +: 4]) != intended) begin
+        fail($sformatf("bench fault: directed header meant for exception %0d gives %s", intended,
+                       describe(outcome.result)));
+      end
+      return window;
+    endfunction
+
+    function automatic logic [1023:0] checked_window(input int lane, input logic [1023:0] window, input int intended);
+      header_t header;
+      egress_t outcome;
+      header.window = window;
+      header.truncated = 1'b0;
+      outcome = model.evaluate(lane, header);
+      if (intended >= 0 && int'(outcome.result[RES_EXCEPTION_LSB +: 4]) != intended) begin
+        fail($sformatf("bench fault: directed header meant for exception %0d gives %s", intended,
+                       describe(outcome.result)));
+      end
+      return window;
+    endfunction
+
+    function automatic logic [31:0] session_teid(input int lane);
+      return scene.teids[lane][random.below(scene.teids[lane].size())];
+    endfunction
+
+    // new TEID in a free way
+    function automatic logic [31:0] free_teid(input int lane, output int way);
+      logic [31:0] teid;
+      do begin
+        teid = random.next();
+        way = scene.free_way(lane, int'(teid_hash(teid)));
+      end while (way < 0);
+      scene.way_used[lane][teid_hash(teid)][way] = 1'b1;
+      return teid;
+    endfunction
+
+    function automatic logic [127:0] catch_all(input logic [7:0] precedence, input logic [1:0] action,
+                                               input logic [5:0] vrf_index);
+      logic [127:0] entry;
+      entry = {random.next(), random.next(), random.next(), random.next()};
+      entry[RULE_VALID] = 1'b1;
+      entry[RULE_SRC_LEN_LSB +: 6] = 6'd0;
+      entry[RULE_DST_LEN_LSB +: 6] = 6'd0;
+      entry[RULE_PROTO_EN] = 1'b0;
+      entry[RULE_QFI_EN] = 1'b0;
+      entry[RULE_PREC_LSB +: 8] = precedence;
+      entry[RULE_ACTION_LSB +: 2] = action;
+      entry[RULE_VRF_LSB +: 6] = vrf_index;
+      return entry;
+    endfunction
+
+    task automatic write_session(input int lane, input logic [31:0] teid, input int way, input int list,
+                                 input int count);
+      logic [63:0] entry;
+      entry = scene.session_entry(teid, list, count);
+      write_entry(scene.session_address(lane, way, int'(teid_hash(teid))), {192'd0, entry}, 2);
+    endtask
+
+    task automatic write_rule(input int lane, input int index, input logic [127:0] entry);
+      write_entry(scene.rule_address(lane, index), {128'd0, entry}, 4);
+    endtask
+
+    // workload
+
+    task automatic test_workload();
+      longint start;
+      int window;
+      real rate;
+      window = 4000;
+      power_on();
+      load_scene(16, 1'b1);
+      start_feeding(3);
+      core_wait(600);
+      start = delivered_total;
+      core_wait(window);
+      rate = real'(delivered_total - start) / (real'(window) * core_period);
+      $display("workload: %0d headers left in %0d core cycles", delivered_total - start, window);
+      $display("FIGURE packet_rate_gpps %0.3f", rate);
+      drain(3000);
+      check_counters();
+    endtask
+
+    // latency
+
+    task automatic test_latency();
+      int plain;
+      power_on();
+      load_scene(12, 1'b0);
+      for (int n = 0; n < 40; n++) begin
+        push_window(n % LANES, scene.window_for(n % LANES, 10));
+        settle(n % LANES, 400);
+        core_wait(2);
+      end
+      plain = latency_max;
+      for (int n = 0; n < 64; n++) begin
+        fork
+          ahb_write(scene.vrf_address(40 + n % 20), random.next());
+          begin
+            core_wait(n);
+            push_window(n % LANES, scene.window_for(n % LANES, 0));
+          end
+        join
+        settle(n % LANES, 400);
+        core_wait(2);
+      end
+      $display("latency: %0d cycles for isolated headers, %0d with a route table write in flight", plain, latency_max);
+      $display("FIGURE latency_cycles %0d", latency_max);
+    endtask
+
+    // tables
+
+    task automatic table_round_trip(input logic [31:0] address, input int words);
+      logic [255:0] entry;
+      for (int k = 0; k < 8; k++) begin
+        entry[32 * k +: 32] = random.next();
+      end
+      write_entry(address, entry, words);
+      read_checked(address, words);
+    endtask
+
+    task automatic access_expect(input bit write, input logic [31:0] address, input logic [2:0] size);
+      ahb_item item;
+      item = new(write, address, random.next());
+      item.size = size;
+      ahb_transfer(item);
+    endtask
+
+    task automatic test_tables();
+      int sets [2];
+      int nodes [2];
+      int entries [2];
+      ahb_batch batch;
+      ahb_item item;
+      logic [31:0] unmapped [$];
+
+      power_on();
+      read_checked(32'(REG_ID), 1);
+      read_checked(32'(REG_STATUS), 1);
+
+      // every table, way and level
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int way = 0; way < SESSION_WAYS; way++) begin
+          sets = '{(way + lane) % 2 == 0 ? 0 : 255, 1 + int'(random.below(254))};
+          foreach (sets[k]) begin
+            table_round_trip(scene.session_address(lane, way, sets[k]), 2);
+          end
+        end
+        entries = '{lane % 2 == 0 ? 0 : 255, 1 + int'(random.below(254))};
+        foreach (entries[k]) begin
+          table_round_trip(scene.rule_address(lane, entries[k]), 4);
+        end
+      end
+      table_round_trip(scene.vrf_address(0), 1);
+      table_round_trip(scene.vrf_address(63), 1);
+      table_round_trip(scene.vrf_address(1 + int'(random.below(62))), 1);
+      for (int level = 0; level < ROUTE_LEVELS; level++) begin
+        nodes = '{level % 2 == 0 ? 0 : 63, 1 + int'(random.below(62))};
+        foreach (nodes[k]) begin
+          table_round_trip(scene.bitmap_address(level, nodes[k]), 8);
+        end
+        entries = '{level % 2 == 0 ? 255 : 0, 1 + int'(random.below(254))};
+        foreach (entries[k]) begin
+          table_round_trip(scene.child_address(level, entries[k]), 2);
+        end
+      end
+
+      // staging by word position
+      for (int k = 0; k < 3; k++) begin
+        ahb_write(scene.rule_address(1, 10) + 32'd4 * k, random.next());
+      end
+      ahb_write(scene.session_address(1, 2, 7), random.next());
+      ahb_write(scene.rule_address(1, 11) + 32'd12, random.next());
+      read_checked(scene.rule_address(1, 11), 4);
+      for (int k = 0; k < 7; k++) begin
+        ahb_write(scene.bitmap_address(1, 5) + 32'd4 * k, random.next());
+      end
+      ahb_write(scene.child_address(2, 9), random.next());
+      ahb_write(scene.bitmap_address(3, 6) + 32'd28, random.next());
+      read_checked(scene.bitmap_address(3, 6), 8);
+      read_checked(scene.child_address(2, 9), 2);
+
+      // staged word alone
+      table_round_trip(scene.rule_address(2, 12), 4);
+      ahb_write(scene.rule_address(2, 12) + 32'd4, random.next());
+      read_checked(scene.rule_address(2, 12), 4);
+
+      // independent partitions
+      for (int k = 0; k < 3; k++) begin
+        ahb_write(scene.rule_address(0, 20) + 32'd4 * k, random.next());
+        ahb_write(scene.rule_address(3, 20) + 32'd4 * k, random.next());
+      end
+      ahb_write(scene.rule_address(0, 20) + 32'd12, random.next());
+      ahb_write(scene.child_address(0, 30), random.next());
+      ahb_write(scene.rule_address(3, 20) + 32'd12, random.next());
+      ahb_write(scene.child_address(0, 30) + 32'd4, random.next());
+      read_checked(scene.rule_address(0, 20), 4);
+      read_checked(scene.rule_address(3, 20), 4);
+      read_checked(scene.child_address(0, 30), 2);
+
+      // read holding
+      read_checked(scene.rule_address(1, 11), 1);
+      read_checked(scene.rule_address(1, 10) + 32'd4, 3);
+      read_checked(scene.session_address(2, 1, 0), 1);
+      read_checked(scene.rule_address(2, 0) + 32'd4, 1);
+      read_checked(scene.bitmap_address(0, 0), 1);
+      read_checked(scene.child_address(1, 0) + 32'd4, 1);
+      read_checked(scene.rule_address(0, 0), 1);
+      read_checked(scene.rule_address(3, 255), 1);
+      read_checked(scene.rule_address(0, 255) + 32'd4, 3);
+      read_checked(scene.rule_address(3, 0) + 32'd8, 2);
+
+      // size and alignment
+      for (int size = 0; size < 8; size++) begin
+        if (size != 2) begin
+          access_expect(1'b1, scene.rule_address(1, 11) + 32'd12, 3'(size));
+          access_expect(1'b0, scene.rule_address(1, 11), 3'(size));
+          access_expect(1'b0, 32'(REG_ID), 3'(size));
+        end
+      end
+      for (int low = 1; low < 4; low++) begin
+        access_expect(1'b1, scene.session_address(0, 0, 0) + 32'd4 + 32'(low), 3'd2);
+        access_expect(1'b0, scene.vrf_address(0) + 32'(low), 3'd2);
+        access_expect(1'b0, 32'(REG_STATUS) + 32'(low), 3'd2);
+      end
+      read_checked(scene.rule_address(1, 11), 4);
+      read_checked(scene.session_address(0, 0, 0), 2);
+
+      // unmapped addresses and their aliases
+      for (int way = 0; way < SESSION_WAYS; way++) begin
+        table_round_trip(scene.session_address(2, way, 77), 2);
+      end
+      table_round_trip(scene.vrf_address(1), 1);
+      table_round_trip(scene.bitmap_address(0, 1), 8);
+      table_round_trip(scene.child_address(0, 1), 2);
+      for (int way = SESSION_WAYS; way < 8; way++) begin
+        unmapped.push_back(scene.session_address(2, way, 77));
+        unmapped.push_back(scene.session_address(2, way, 77) + 32'd4);
+      end
+      unmapped.push_back(32'h0000_0008);
+      unmapped.push_back(32'h0000_000c);
+      unmapped.push_back(32'h0000_0030);
+      unmapped.push_back(32'h0000_0100);
+      unmapped.push_back(32'h0000_fffc);
+      unmapped.push_back(32'h0002_5000);
+      unmapped.push_back(32'h0002_8000);
+      unmapped.push_back(32'h0002_fffc);
+      unmapped.push_back(32'h0005_0100);
+      unmapped.push_back(32'h0005_3ffc);
+      unmapped.push_back(32'h0005_6000);
+      unmapped.push_back(32'h0005_7ffc);
+      unmapped.push_back(32'h0005_a000);
+      unmapped.push_back(32'h0005_fffc);
+      for (int region = 6; region < 16; region++) begin
+        unmapped.push_back(32'h0001_0000 * region + 32'h0004);
+      end
+      unmapped.push_back(32'h0010_0004);
+      unmapped.push_back(32'h0013_0000);
+      unmapped.push_back(32'h8005_0004);
+      unmapped.push_back(32'hfff5_8008);
+      foreach (unmapped[k]) begin
+        access_expect(1'b1, unmapped[k], 3'd2);
+        access_expect(1'b0, unmapped[k], 3'd2);
+      end
+      for (int way = 0; way < SESSION_WAYS; way++) begin
+        read_checked(scene.session_address(2, way, 77), 2);
+      end
+      read_checked(scene.vrf_address(1), 1);
+      read_checked(scene.bitmap_address(0, 1), 8);
+      read_checked(scene.child_address(0, 1), 2);
+
+      // read-only registers
+      access_expect(1'b1, 32'(REG_ID), 3'd2);
+      access_expect(1'b1, 32'(REG_STATUS), 3'd2);
+      for (int i = 0; i < LANES; i++) begin
+        access_expect(1'b1, 32'(REG_PACKETS) + 32'd4 * i, 3'd2);
+        access_expect(1'b1, 32'(REG_EXCEPTIONS) + 32'd4 * i, 3'd2);
+      end
+      read_checked(32'(REG_ID), 1);
+
+      // IDLE, BUSY, unselected, pipelined
+      batch = new();
+      for (int k = 0; k < 12; k++) begin
+        item = new(random.chance(50), scene.session_address(2, k % SESSION_WAYS, 77), random.next());
+        item.trans = (k % 3 == 0) ? 2'b01 : 2'b00;
+        if (k % 3 == 2) begin
+          item.trans = 2'b10;
+          item.select = 1'b0;
+        end
+        item.checked = 1'b0;
+        batch.items.push_back(item);
+      end
+      for (int k = 0; k < 40; k++) begin
+        case (random.below(6))
+          0: item = new(1'b1, scene.session_address(2, int'(random.below(SESSION_WAYS)), 77) +
+                        32'd4 * random.below(2), random.next());
+          1: item = new(1'b0, scene.session_address(2, int'(random.below(SESSION_WAYS)), 77) +
+                        32'd4 * random.below(2), 32'd0);
+          2: item = new(1'b1, scene.child_address(0, 1) + 32'd4 * random.below(2), random.next());
+          3: item = new(1'b0, scene.child_address(0, 1) + 32'd4 * random.below(2), 32'd0);
+          4: item = new(random.chance(50), unmapped[random.below(unmapped.size())], random.next());
+          default: item = new(1'b0, 32'(REG_ID), 32'd0);
+        endcase
+        batch.items.push_back(item);
+      end
+      ahb_submit(batch, 1'b1);
+      for (int way = 0; way < SESSION_WAYS; way++) begin
+        read_checked(scene.session_address(2, way, 77), 2);
+      end
+      read_checked(scene.child_address(0, 1), 2);
+
+      // counters, rule writes under traffic
+      load_scene(12, 1'b0);
+      start_feeding(15);
+      core_wait(500);
+      for (int k = 0; k < 6; k++) begin
+        table_round_trip(scene.rule_address(k % LANES, 200 + k), 4);
+        table_round_trip(scene.session_address(k % LANES, 1, 99), 2);
+      end
+      core_wait(300);
+      drain(3000);
+      check_counters();
+      read_checked(32'(REG_STATUS), 1);
+    endtask
+
+    // exceptions
+
+    task automatic test_exceptions();
+      logic [31:0] teid_route;
+      logic [31:0] teid_tie;
+      logic [31:0] teid_none;
+      logic [31:0] teid_error;
+      logic [31:0] teid_other;
+      logic [31:0] teid_drop;
+      logic [31:0] teid_default;
+      egress_t outcome;
+      header_t header;
+      logic [31:0] source_exact;
+      logic [127:0] entry;
+      logic [1023:0] window;
+      logic [1023:0] second;
+      packet_t packet;
+      int way;
+      int lane;
+      int route_ends [6];
+
+      power_on();
+      load_scene(12, 1'b0);
+
+      // stray beats
+      for (int i = 0; i < LANES; i++) begin
+        push_beat(i, 1'b0, noise_beat());
+        push_beat(i, 1'b0, noise_beat());
+      end
+
+      // directed rule lists
+      source_exact = scene.sources[0];
+      for (int i = 0; i < LANES; i++) begin
+        write_rule(i, 4 * 58, catch_all(8'd1, ACTION_FORWARD, 6'(scene.fixed_vrf)));
+        write_rule(i, 4 * 59, catch_all(8'd7, ACTION_FORWARD, 6'd1));
+        write_rule(i, 4 * 59 + 1, catch_all(8'd7, ACTION_FORWARD, 6'd2));
+        entry = catch_all(8'd3, ACTION_FORWARD, 6'd0);
+        entry[RULE_SRC_LSB +: 32] = source_exact;
+        entry[RULE_SRC_LEN_LSB +: 6] = 6'd45;
+        write_rule(i, 4 * 59 + 2, entry);
+        entry = catch_all(8'd2, ACTION_DROP, 6'd0);
+        entry[RULE_PROTO_EN] = 1'b1;
+        entry[RULE_PROTO_LSB +: 8] = 8'd99;
+        write_rule(i, 4 * 59 + 3, entry);
+        entry = catch_all(8'd1, ACTION_FORWARD, 6'd0);
+        entry[RULE_VALID] = 1'b0;
+        write_rule(i, 4 * 60, entry);
+        entry = catch_all(8'd1, ACTION_FORWARD, 6'd0);
+        entry[RULE_QFI_EN] = 1'b1;
+        entry[RULE_QFI_LSB +: 6] = 6'd7;
+        write_rule(i, 4 * 60 + 1, entry);
+        entry = catch_all(8'd1, ACTION_FORWARD, 6'd0);
+        entry[RULE_PROTO_EN] = 1'b1;
+        entry[RULE_PROTO_LSB +: 8] = 8'd99;
+        write_rule(i, 4 * 60 + 2, entry);
+        entry = catch_all(8'd1, ACTION_FORWARD, 6'd0);
+        entry[RULE_DST_LSB +: 32] = 32'hffff_ffff;
+        entry[RULE_DST_LEN_LSB +: 6] = 6'd32;
+        write_rule(i, 4 * 60 + 3, entry);
+        write_rule(i, 4 * 61, catch_all(8'd9, ACTION_EXCEPTION, 6'd0));
+        write_rule(i, 4 * 62, catch_all(8'd9, 2'd3, 6'd1));
+        write_rule(i, 4 * 63, catch_all(8'd9, ACTION_DROP, 6'(scene.fixed_vrf + 1)));
+        write_rule(i, 4 * 57, catch_all(8'd4, ACTION_FORWARD, 6'(scene.routed_vrfs)));
+      end
+      lane = 0;
+      teid_route = free_teid(lane, way);
+      write_session(lane, teid_route, way, 58, 0);
+      teid_tie = free_teid(lane, way);
+      write_session(lane, teid_tie, way, 59, 3);
+      teid_none = free_teid(lane, way);
+      write_session(lane, teid_none, way, 60, 3);
+      teid_error = free_teid(lane, way);
+      write_session(lane, teid_error, way, 61, 0);
+      teid_other = free_teid(lane, way);
+      write_session(lane, teid_other, way, 62, 0);
+      teid_drop = free_teid(lane, way);
+      write_session(lane, teid_drop, way, 63, 0);
+      teid_default = free_teid(lane, way);
+      write_session(lane, teid_default, way, 57, 0);
+
+      // truncation and a stray beat
+      for (int beats = 1; beats < 4; beats++) begin
+        window = directed(lane, window_builder::plain_packet(teid_route), 0);
+        for (int b = 0; b < beats; b++) begin
+          push_beat(lane, b == 0, window[1023 - 256 * b -: 256]);
+        end
+      end
+      push_window(lane, directed(lane, window_builder::plain_packet(teid_route), 0));
+      push_beat(lane, 1'b0, noise_beat());
+      push_window(lane, directed(lane, window_builder::plain_packet(teid_route), 0));
+
+      // outer checks
+      packet = window_builder::plain_packet(teid_route);
+      window = directed(lane, packet, 0);
+      second = window;
+      window_builder::put_byte(second, 0, 8'h46);
+      push_window(lane, checked_window(lane, second, 2));
+      second = window;
+      window_builder::put_byte(second, 0, 8'h55);
+      window_builder::put_half(second, 22, 16'd2153);
+      push_window(lane, checked_window(lane, second, 2));
+      second = window;
+      window_builder::put_byte(second, 9, 8'd6);
+      push_window(lane, checked_window(lane, second, 2));
+      second = window;
+      window_builder::put_byte(second, 6, 8'h20);
+      push_window(lane, checked_window(lane, second, 2));
+      second = window;
+      window_builder::put_byte(second, 7, 8'h01);
+      push_window(lane, checked_window(lane, second, 2));
+      second = window;
+      window_builder::put_byte(second, 6, 8'h41);
+      push_window(lane, checked_window(lane, second, 2));
+      second = window;
+      window_builder::put_byte(second, 6, 8'h40);
+      push_window(lane, checked_window(lane, second, 0));
+      second = window;
+      window_builder::put_half(second, 22, 16'd2153);
+      window_builder::put_byte(second, 29, 8'h01);
+      push_window(lane, checked_window(lane, second, 3));
+      second = window;
+      window_builder::put_half(second, 22, 16'd0);
+      push_window(lane, checked_window(lane, second, 3));
+      second = window;
+      window_builder::put_byte(second, 28, 8'h50);
+      push_window(lane, checked_window(lane, second, 4));
+      second = window;
+      window_builder::put_byte(second, 28, 8'h10);
+      push_window(lane, checked_window(lane, second, 4));
+      second = window;
+      window_builder::put_byte(second, 28, 8'h20);
+      push_window(lane, checked_window(lane, second, 4));
+      second = window;
+      window_builder::put_byte(second, 29, 8'hfe);
+      push_window(lane, checked_window(lane, second, 4));
+
+      // chain bounds
+      packet = window_builder::plain_packet(teid_route);
+      packet.flags = 3'b100;
+      packet.extensions = 4;
+      packet.types = '{8'h40, PDU_SESSION_CONTAINER, 8'h41, PDU_SESSION_CONTAINER, 8'h00, 8'h00, 8'h00, 8'h00};
+      packet.words = '{4, 4, 4, 5, 1, 1, 1, 1};
+      packet.qfi = '{6'd0, 6'd9, 6'd0, 6'd5, 6'd0, 6'd0, 6'd0, 6'd0};
+      packet.length_margin = 0;
+      push_window(lane, directed(lane, packet, 0));
+      packet.length_margin = -1;
+      push_window(lane, directed(lane, packet, 7));
+      packet.length_margin = 100;
+      packet.extensions = 2;
+      packet.words = '{10, 8, 1, 1, 1, 1, 1, 1};
+      push_window(lane, directed(lane, packet, 7));
+      packet.extensions = 1;
+      packet.words = '{22, 1, 1, 1, 1, 1, 1, 1};
+      push_window(lane, directed(lane, packet, 7));
+      packet.words = '{255, 1, 1, 1, 1, 1, 1, 1};
+      push_window(lane, directed(lane, packet, 7));
+      packet.extensions = 4;
+      packet.words = '{5, 6, 5, 6, 1, 1, 1, 1};
+      push_window(lane, directed(lane, packet, 7));
+      packet.words = '{0, 1, 1, 1, 1, 1, 1, 1};
+      push_window(lane, directed(lane, packet, 5));
+      packet.words = '{1, 1, 0, 1, 1, 1, 1, 1};
+      push_window(lane, directed(lane, packet, 5));
+      packet.extensions = 5;
+      packet.types = '{8'h40, 8'h41, 8'h42, 8'h43, 8'h44, 8'h00, 8'h00, 8'h00};
+      packet.words = '{1, 1, 1, 1, 1, 1, 1, 1};
+      push_window(lane, directed(lane, packet, 6));
+      packet.extensions = 4;
+      packet.types = '{8'h40, PDU_SESSION_CONTAINER, PDU_SESSION_CONTAINER, 8'h43, 8'h00, 8'h00, 8'h00, 8'h00};
+      packet.qfi = '{6'd0, 6'd9, 6'd5, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0};
+      push_window(lane, directed(lane, packet, 0));
+
+      // optional bytes, outer length
+      packet = window_builder::plain_packet(teid_route);
+      packet.flags = 3'b010;
+      window = directed(lane, packet, 0);
+      window_builder::put_byte(window, 39, PDU_SESSION_CONTAINER);
+      push_window(lane, checked_window(lane, window, 0));
+      packet.flags = 3'b001;
+      packet.length_margin = -1;
+      push_window(lane, directed(lane, packet, 7));
+      packet.flags = 3'b000;
+      push_window(lane, directed(lane, packet, 7));
+      packet.length_margin = 0;
+      push_window(lane, directed(lane, packet, 0));
+
+      // inner header form
+      packet = window_builder::plain_packet(teid_route);
+      packet.inner_first = 8'h65;
+      push_window(lane, directed(lane, packet, 8));
+      packet.inner_first = 8'h44;
+      push_window(lane, directed(lane, packet, 8));
+      packet.inner_first = 8'h40;
+      push_window(lane, directed(lane, packet, 8));
+      packet.inner_first = 8'h4f;
+      push_window(lane, directed(lane, packet, 0));
+      packet.teid = scene.missing_teids[0];
+      packet.inner_first = 8'h35;
+      push_window(lane, directed(lane, packet, 8));
+
+      // session, rules and actions
+      packet = window_builder::plain_packet(scene.missing_teids[0]);
+      push_window(lane, directed(lane, packet, 9));
+      packet.teid = scene.missing_teids[scene.missing_teids.size() - 1];
+      push_window(lane, directed(lane, packet, 9));
+      packet.teid = teid_none;
+      packet.flags = 3'b100;
+      packet.extensions = 1;
+      packet.types[0] = PDU_SESSION_CONTAINER;
+      packet.words[0] = 1;
+      packet.qfi[0] = 6'd8;
+      push_window(lane, directed(lane, packet, 10));
+      packet.qfi[0] = 6'd7;
+      push_window(lane, directed(lane, packet, 0));
+      packet = window_builder::plain_packet(teid_error);
+      push_window(lane, directed(lane, packet, 11));
+      packet.teid = teid_other;
+      push_window(lane, directed(lane, packet, 11));
+      packet.teid = teid_drop;
+      push_window(lane, directed(lane, packet, 0));
+      packet = window_builder::plain_packet(teid_tie);
+      packet.source = source_exact ^ 32'h1;
+      push_window(lane, directed(lane, packet, 0));
+      packet.source = source_exact;
+      push_window(lane, directed(lane, packet, 0));
+      packet.protocol = 8'd99;
+      push_window(lane, directed(lane, packet, 0));
+      // duplicate TEID, default next hop
+      header.window = directed(lane, window_builder::plain_packet(scene.duplicate_teids[lane]), -1);
+      header.truncated = 1'b0;
+      outcome = model.evaluate(lane, header);
+      if (!outcome.result[RES_SESSION_HIT] || outcome.result[RES_WAY_LSB +: 3] != 3'd1) begin
+        fail($sformatf("bench fault: the TEID held in ways 1 and %0d gives %s", SESSION_WAYS - 1,
+                       describe(outcome.result)));
+      end
+      push_window(lane, header.window);
+      header.window = directed(lane, window_builder::plain_packet(teid_default), 0);
+      outcome = model.evaluate(lane, header);
+      if (!outcome.result[RES_ROUTE_HIT]) begin
+        fail($sformatf("bench fault: the default-only VRF gives %s", describe(outcome.result)));
+      end
+      push_window(lane, header.window);
+      packet = window_builder::plain_packet(scene.teids[lane][5]);
+      push_window(lane, directed(lane, packet, -1));
+      packet.teid = scene.teids[lane][6];
+      push_window(lane, directed(lane, packet, -1));
+
+      // known trie, offset past byte 96
+      foreach (scene.fixed_destinations[k]) begin
+        packet = window_builder::plain_packet(teid_route);
+        packet.destination = scene.fixed_destinations[k];
+        push_window(lane, directed(lane, packet, 0));
+      end
+      packet.flags = 3'b100;
+      packet.extensions = 4;
+      packet.types = '{8'h40, PDU_SESSION_CONTAINER, 8'h41, PDU_SESSION_CONTAINER, 8'h00, 8'h00, 8'h00, 8'h00};
+      packet.words = '{4, 4, 4, 4, 1, 1, 1, 1};
+      packet.length_margin = 12;
+      push_window(lane, directed(lane, packet, 0));
+      settle(lane, 2000);
+
+      // damaged headers on every lane
+      for (int n = 0; n < 480; n++) begin
+        window = scene.window_for(n % LANES, 35);
+        if (random.chance(25)) begin
+          for (int k = 0; k < 1 + int'(random.below(3)); k++) begin
+            window_builder::put_byte(window, 36 + int'(random.below(40)), 8'(random.next()));
+          end
+        end
+        push_window(n % LANES, window);
+        if (random.chance(4)) begin
+          push_beat(n % LANES, 1'b1, noise_beat());
+        end
+        if (random.chance(4)) begin
+          push_beat(n % LANES, 1'b0, noise_beat());
+        end
+      end
+      drain(6000);
+
+      for (int code = 1; code < 12; code++) begin
+        if (exception_seen[code] == 0) begin
+          fail($sformatf("cover: exception %0d never reached the egress", code));
+        end
+      end
+      if (high_offset_seen == 0) begin
+        fail("cover: no header with an inner offset above 96");
+      end
+      for (int level = 0; level < 6; level++) begin
+        if (route_end_seen[level] == 0) begin
+          fail($sformatf("cover: no route walk ended at stage %0d (clear bit at levels 1 to 4, leaf, invalid VRF)",
+                         level));
+        end
+      end
+      if (way_seen[1] == 0 || way_seen[SESSION_WAYS - 1] == 0) begin
+        fail("cover: no session hit in the upper ways");
+      end
+    endtask
+
+    // back to back
+
+    task automatic test_backtoback();
+      packet_t packet;
+      longint low_before [LANES];
+      power_on();
+      load_scene(12, 1'b0);
+      for (int n = 0; n < 240; n++) begin
+        packet = scene.packet_for(1);
+        packet.teid = session_teid(1);
+        packet.inner_first = 8'h45;
+        packet.length_margin = 20 + int'(random.below(200));
+        packet.source = (n % 4 < 2) ? random.next() : scene.sources[random.below(scene.sources.size())];
+        packet.destination = (n % 3 == 0) ? random.next() : scene.destinations[random.below(scene.destinations.size())];
+        packet.protocol = 8'(random.next());
+        if (n % 2 == 0) begin
+          packet.flags = 3'b100;
+          packet.extensions = 1;
+          packet.types[0] = PDU_SESSION_CONTAINER;
+          packet.words[0] = 1 + n % 3;
+          packet.qfi[0] = 6'(random.next());
+        end else begin
+          packet.flags = 3'b000;
+          packet.extensions = 0;
+        end
+        push_window(1, window_builder::build_window(packet, random));
+      end
+      settle(1, 3000);
+
+      for (int i = 0; i < LANES; i++) begin
+        gap_percent[i] = 25;
+        stall_percent[i] = 35;
+      end
+      start_feeding(5);
+      core_wait(1500);
+      for (int i = 0; i < LANES; i++) begin
+        stall_percent[i] = 97;
+        low_before[i] = ready_low_cycles[i];
+      end
+      core_wait(1200);
+      for (int i = 0; i < LANES; i++) begin
+        $display("backtoback: lane %0d in_ready low for %0d of 1200 cycles while egress stalled", i,
+                 ready_low_cycles[i] - low_before[i]);
+        if (ready_low_cycles[i] - low_before[i] < 100) begin
+          fail($sformatf("cover: lane %0d never held ingress for a full header buffer", i));
+        end
+        stall_percent[i] = 0;
+        gap_percent[i] = 0;
+      end
+      start_feeding(5);
+      core_wait(300);
+      drain(4000);
+      check_counters();
+    endtask
+
+    // route slots
+
+    task automatic test_routeslots();
+      int baseline;
+      int first_accepted;
+      longint first_cycle;
+      longint interval_start;
+      int writes;
+      power_on();
+      load_scene(12, 1'b1);
+      start_feeding(3);
+      core_wait(600);
+      window_latency_max = 0;
+      core_wait(1000);
+      baseline = window_latency_max;
+      first_accepted = sum_accepted();
+      first_cycle = cycle;
+      writes = 8;
+      for (int w = 0; w < writes; w++) begin
+        interval_start = cycle;
+        if (w % 2 == 0) begin
+          ahb_write(scene.vrf_address(40 + w), random.next());
+        end else begin
+          write_entry(scene.child_address(3, 255 - w), {192'd0, random.next(), random.next()}, 2);
+        end
+        core_wait(int'(interval_start + 500 - cycle));
+        window_latency_max = 0;
+        core_wait(int'(interval_start + 1000 - cycle));
+        if (window_latency_max > baseline) begin
+          fail($sformatf("latency %0d in the second half of interval %0d, uncontended %0d", window_latency_max, w,
+                         baseline));
+        end
+      end
+      $display("routeslots: %0d headers accepted in %0d cycles with %0d route table writes (%0d slots), latency %0d",
+               sum_accepted() - first_accepted, cycle - first_cycle, writes, int'(cycle - first_cycle), baseline);
+      drain(3000);
+    endtask
+
+    // core reset
+
+    task automatic test_corereset();
+      int lane;
+      int position;
+      longint start [LANES];
+      bit waiting;
+      logic [31:0] teid_lane [LANES];
+      logic [31:0] teid;
+      logic [63:0] entry;
+      write_t writes[$];
+      write_t one;
+      power_on();
+      load_scene(12, 1'b0);
+      start_feeding(3);
+      core_wait(300);
+      for (int event_number = 0; event_number < BEATS; event_number++) begin
+        lane = event_number % LANES;
+        position = (event_number + 1) % BEATS;
+        do begin
+          core_wait(1);
+        end while (!(taken_now[lane] && beat_index[lane] == position));
+        #(0.05 + 0.001 * real'(random.below(800)) * core_period);
+        $display("corereset: reset after beat %0d of lane %0d", position, lane);
+        reset_pulse(1'b1, 1'b0);
+        wait_ready();
+        for (int i = 0; i < LANES; i++) begin
+          start[i] = delivered[i];
+        end
+        do begin
+          core_wait(10);
+          waiting = 1'b0;
+          for (int i = 0; i < LANES; i++) begin
+            waiting = waiting | (delivered[i] - start[i] < 100);
+          end
+        end while (waiting && cycle - core_release_cycle < 4000);
+        if (waiting) begin
+          fail("fewer than 100 headers left a lane after the core reset");
+        end
+      end
+      drain(3000);
+
+      // Lane 0 gets every session valid, with one TEID in all ways of a set so that its first word is
+      // staged once, and the other lanes their two end sets.
+      for (int i = 0; i < LANES; i++) begin
+        for (int set = 0; set < 256; set++) begin
+          if (i == 0 || set < 2 || set > 253) begin
+            teid = window_builder::teid_in_set(random.next(), 8'(set));
+            for (int way = 0; way < SESSION_WAYS; way++) begin
+              if (i != 0) begin
+                teid = window_builder::teid_in_set(random.next(), 8'(set));
+              end
+              entry = scene.session_entry(teid, 0, 3);
+              if (i != 0 || way == 0) begin
+                one.address = scene.session_address(i, way, set);
+                one.data = entry[31:0];
+                writes.push_back(one);
+              end
+              one.address = scene.session_address(i, way, set) + 32'd4;
+              one.data = entry[63:32];
+              writes.push_back(one);
+            end
+          end
+        end
+      end
+      ahb_load(writes);
+      for (int i = 0; i < LANES; i++) begin
+        entry = model.session[i][i][8'(255 * (i % 2))];
+        teid_lane[i] = entry[31:0];
+      end
+      reset_pulse(1'b1, 1'b0);
+      for (int i = 0; i < LANES; i++) begin
+        push_window(i, window_builder::build_window(window_builder::plain_packet(teid_lane[i]), random));
+      end
+      for (int set = 0; set < 256; set += 51) begin
+        entry = model.session[0][set % SESSION_WAYS][set];
+        push_window(0, window_builder::build_window(window_builder::plain_packet(entry[31:0]), random));
+      end
+      ahb_write(scene.session_address(2, 1, 3), random.next() | 32'h8000_0000);
+      ahb_write(scene.session_address(2, 1, 3) + 32'd4, random.next() | 32'h8000_0000);
+      wait_ready();
+      read_checked(scene.session_address(2, 1, 3), 2);
+      read_checked(scene.session_address(0, 0, 0), 2);
+      read_checked(scene.session_address(3, 3, 255), 2);
+      drain(2000);
+      check_counters();
+    endtask
+
+    // reset during one access
+
+    task automatic disturbed_access(input bit core, input bit fabric, input bit write, input logic [31:0] address,
+                                    input int words, input bit fabric_steps, input int offset);
+      logic [255:0] old_entry;
+      logic [255:0] new_entry;
+      logic [255:0] seen;
+      logic [255:0] known;
+      logic [31:0] last;
+      logic [31:0] witness;
+      bit error;
+      ahb_item item;
+      location_t where;
+
+      where = model.decode(address);
+      model.fetch(where, old_entry, known);
+      if (known != ({256{1'b1}} >> (256 - 32 * words))) begin
+        read_entry(address, words, seen, error);
+        if (error || ((seen ^ old_entry) & known) != '0) begin
+          fail($sformatf("entry %08h before the reset reads %064h, expected %064h where known", address, seen,
+                         old_entry));
+        end
+        old_entry = seen;
+        model.assume_entry(address, old_entry);
+      end
+      for (int k = 0; k < 8; k++) begin
+        new_entry[32 * k +: 32] = random.next();
+      end
+      if (where.place == PLACE_VRF) begin
+        new_entry[255:28] = '0;
+      end
+      if (where.place == PLACE_SESSION || where.place == PLACE_CHILD) begin
+        new_entry[255:64] = '0;
+      end
+      if (where.place == PLACE_RULE) begin
+        new_entry[255:128] = '0;
+      end
+      if (write) begin
+        for (int k = 0; k < words - 1; k++) begin
+          ahb_write(address + 32'd4 * k, new_entry[32 * k +: 32]);
+        end
+        item = new(1'b1, address + 32'd4 * (words - 1), new_entry[32 * (words - 1) +: 32]);
+      end else begin
+        item = new(1'b0, address, 32'd0);
+      end
+      item.checked = 1'b0;
+      if (fabric_steps) begin
+        fabric_wait(1);
+      end else begin
+        core_wait(1);
+      end
+      fork
+        ahb_transfer(item);
+        begin
+          if (fabric_steps) begin
+            if (offset > 0) begin
+              fabric_wait(offset);
+            end
+            #(0.05 + 0.001 * real'(random.below(400)));
+          end else begin
+            if (offset > 0) begin
+              core_wait(offset);
+            end
+            #(0.001 * real'(random.below(900)) * core_period);
+          end
+          reset_pulse(core, fabric);
+        end
+      join
+
+      // first cycle after release
+      witness = scene.session_address(int'(random.below(LANES)), 0, 200 + int'(random.below(50)));
+      ahb_write(witness, random.next());
+      ahb_write(witness + 32'd4, random.next());
+      if (core) begin
+        wait_ready();
+      end
+      read_checked(witness, 2);
+
+      // whole or nothing
+      read_entry(address, words, seen, error);
+      if (error) begin
+        fail($sformatf("read-back of %08h after a reset answered ERROR", address));
+      end
+      if (core && (where.place == PLACE_SESSION || where.place == PLACE_VRF)) begin
+        if (seen != '0) begin
+          fail($sformatf("entry %08h not cleared by the core reset: %064h", address, seen));
+        end
+      end else if (write) begin
+        if (seen == new_entry) begin
+          if (item.error && !item.aborted) begin
+            $display("note: write to %08h answered ERROR and took effect whole", item.address);
+          end
+        end else if (seen == old_entry) begin
+          if (!item.error && !item.aborted) begin
+            fail($sformatf("write to %08h answered OKAY but not applied", item.address));
+          end
+        end else begin
+          fail($sformatf("entry %08h after a reset during its write is neither old nor new:\n  old  %064h\n  new  %064h\n  seen %064h",
+                         address, old_entry, new_entry, seen));
+        end
+      end else begin
+        if (seen != old_entry) begin
+          fail($sformatf("entry %08h changed by a reset during a read: %064h, was %064h", address, seen, old_entry));
+        end
+        if (!item.aborted && !item.error && item.read_data != old_entry[31:0]) begin
+          fail($sformatf("read of %08h during a reset answered OKAY with %08h, entry word 0 is %08h", address,
+                         item.read_data, old_entry[31:0]));
+        end
+      end
+      model.assume_entry(address, seen);
+    endtask
+
+    function automatic logic [31:0] spare_child(input int level, input int number);
+      int found;
+      found = 0;
+      for (int e = 255; e >= 0; e--) begin
+        if (model.child_known[level][e] == '0) begin
+          if (found == number) begin
+            return scene.child_address(level, e);
+          end
+          found++;
+        end
+      end
+      return scene.child_address(level, 255);
+    endfunction
+
+    // access length in fabric cycles
+    task automatic access_length(input bit write, input logic [31:0] address, output int length);
+      ahb_item item;
+      item = new(write, address, random.next());
+      ahb_transfer(item);
+      length = int'(item.end_fabric - item.start_fabric);
+      if (item.error) begin
+        fail($sformatf("access to %08h answered ERROR", address));
+      end
+    endtask
+
+    task automatic test_bridgereset();
+      logic [31:0] address;
+      int length;
+      int words;
+      bit core;
+      bit fabric;
+      power_on();
+      load_scene(8, 1'b0);
+      for (int i = 0; i < LANES; i++) begin
+        for (int k = 0; k < 4; k++) begin
+          table_round_trip(scene.rule_address(i, 240 + k), 4);
+        end
+      end
+      for (int level = 0; level < ROUTE_LEVELS; level++) begin
+        table_round_trip(spare_child(level, 0), 2);
+      end
+      for (int kind = 0; kind < 3; kind++) begin
+        core = (kind != 1);
+        fabric = (kind != 0);
+        for (int target = 0; target < 1; target++) begin
+          for (int is_write = 1; is_write >= 0; is_write--) begin
+            address = (target == 0) ? scene.rule_address(kind % LANES, 240 + int'(random.below(4))) :
+                                      spare_child(kind, 1);
+            words = (target == 0) ? 4 : 2;
+            if (target == 1) begin
+              table_round_trip(address, 2);
+            end
+            access_length(is_write[0], is_write[0] ? address + 32'd4 * (words - 1) : address, length);
+            $display("bridgereset: %s %s of %0d fabric cycles, reset %s", target == 0 ? "rule" : "child",
+                     is_write != 0 ? "write" : "read", length, kind == 0 ? "core" : kind == 1 ? "fabric" : "both");
+            for (int offset = 0; offset <= length + 1; offset++) begin
+              disturbed_access(core, fabric, is_write[0], address, words, 1'b1, offset);
+            end
+          end
+        end
+      end
+
+      // traffic afterwards
+      reload_sessions();
+      start_feeding(5);
+      core_wait(1500);
+      drain(3000);
+      check_counters();
+    endtask
+
+    // random start and crossings
+
+    task automatic test_resetrandom();
+      ahb_batch batch;
+      ahb_item item;
+      logic [31:0] address;
+      int kind;
+      int length;
+      bit core;
+      bit fabric;
+
+      // arbitrary state, nothing judged
+      batch = new();
+      for (int k = 0; k < 24; k++) begin
+        item = new(random.chance(50), {12'd0, 4'(random.below(7)), 16'(random.next() & 32'hfffc)}, random.next());
+        item.size = random.chance(80) ? 3'd2 : 3'(random.below(8));
+        item.checked = 1'b0;
+        batch.items.push_back(item);
+      end
+      for (int i = 0; i < LANES; i++) begin
+        for (int k = 0; k < 120; k++) begin
+          push_beat(i, random.chance(30), noise_beat());
+        end
+        ports.out_ready[i] = random.chance(50);
+        stall_percent[i] = 40;
+      end
+      fork
+        ahb_submit(batch, 1'b1);
+        begin
+          core_wait(80 + int'(random.below(300)));
+          #(0.001 * real'(random.below(1000)));
+          reset_pulse(1'b1, 1'b1);
+        end
+      join
+      for (int i = 0; i < LANES; i++) begin
+        source[i].delete();
+        stall_percent[i] = 0;
+      end
+      wait_ready();
+      read_checked(32'(REG_ID), 1);
+      load_scene(12, 1'b0);
+      for (int i = 0; i < LANES; i++) begin
+        for (int k = 0; k < 4; k++) begin
+          table_round_trip(scene.rule_address(i, 244 + k), 4);
+        end
+        gap_percent[i] = 10;
+        stall_percent[i] = 10;
+      end
+      start_feeding(5);
+      core_wait(200);
+
+      // each core cycle of a rule write
+      address = scene.rule_address(0, 244);
+      access_length(1'b1, address + 32'd12, length);
+      $display("resetrandom: rule write of %0d fabric cycles", length);
+      for (int offset = 0; offset <= 2 * length + 2; offset++) begin
+        kind = offset % 3;
+        core = (kind != 1);
+        fabric = (kind != 0);
+        if (random.chance(50)) begin
+          ports.fabric_stretch = 0.001 * real'(random.below(1900));
+        end
+        address = scene.rule_address(offset % LANES, 244 + int'(random.below(4)));
+        disturbed_access(core, fabric, 1'b1, address, 4, 1'b0, offset);
+        core_wait(20);
+      end
+
+      // either reset during a read
+      for (int n = 0; n < 6; n++) begin
+        address = scene.rule_address(n % LANES, 245);
+        disturbed_access(n % 2 == 0, n % 2 == 1, 1'b0, address, 4, 1'b0, 3 * n + int'(random.below(3)));
+      end
+      drain(3000);
+      reload_sessions();
+      start_feeding(5);
+      core_wait(400);
+      drain(3000);
+      check_counters();
+    endtask
+
+    task automatic core_loop();
+      forever begin
+        @(posedge ports.core_clk);
+        #(core_sample);
+        core_step();
+      end
+    endtask
+
+    task automatic fabric_loop();
+      forever begin
+        @(posedge ports.fabric_clk);
+        fabric_cycle++;
+        fabric_reset_edges = ports.fabric_rst_n ? 0 : fabric_reset_edges + 1;
+        #(fabric_sample);
+        fabric_step();
+      end
+    endtask
+
+    task automatic watchdog();
+      #(2_000_000.0);
+      fail("watchdog: the run did not end within 2 ms");
+      finish_run();
+    endtask
+
+    function new(virtual paddlefish_ports bus);
+      ports = bus;
+      test_name = "workload";
+      seed = 1;
+      core_period = 1.0;
+      void'($value$plusargs("test=%s", test_name));
+      void'($value$plusargs("seed=%d", seed));
+      void'($value$plusargs("period_ns=%f", core_period));
+      fabric_period = 2.0 * core_period;
+      core_sample = 0.2 * core_period;
+      fabric_sample = 0.2 * fabric_period;
+      random = new(longint'(seed));
+      noise = new(longint'(seed) + 64'd977);
+      fabric_phase = 0.3 * fabric_period + 0.001 * real'(random.below(300));
+      ports.core_period = core_period;
+      ports.fabric_period = fabric_period;
+      ports.fabric_phase = fabric_phase;
+      ports.fabric_stretch = 0.0;
+      model = new();
+      for (int i = 0; i < LANES; i++) begin
+        framer[i] = new();
+        feeding[i] = 1'b0;
+        gap_percent[i] = 0;
+        stall_percent[i] = 0;
+        seen_ready[i] = 1'b0;
+        taken_now[i] = 1'b0;
+        beat_index[i] = -1;
+        accepted[i] = 0;
+        ready_low_cycles[i] = 0;
+        seen_valid[i] = 1'b0;
+        seen_data[i] = '0;
+        seen_result[i] = '0;
+        present_cycle[i] = 0;
+        delivered[i] = 0;
+        ready_since_release[i] = 1'b0;
+        ports.in_valid[i] = 1'b0;
+        ports.in_first[i] = 1'b0;
+        ports.in_data[i] = '0;
+        ports.out_ready[i] = 1'b1;
+      end
+      foreach (exception_seen[k]) begin
+        exception_seen[k] = 0;
+      end
+      foreach (action_seen[k]) begin
+        action_seen[k] = 0;
+      end
+      foreach (way_seen[k]) begin
+        way_seen[k] = 0;
+      end
+      foreach (route_end_seen[k]) begin
+        route_end_seen[k] = 0;
+      end
+      errors = 0;
+      cycle = 0;
+      fabric_cycle = 0;
+      checking = 1'b0;
+      fabric_checking = 1'b0;
+      reset_events = 0;
+      fault_percent = 0;
+      delivered_total = 0;
+      latency_max = 0;
+      window_latency_max = 0;
+      high_offset_seen = 0;
+      route_hit_seen = 0;
+      core_level = 1'b1;
+      core_level_fabric = 1'b1;
+      fabric_level = 1'b1;
+      core_assert_cycle = 0;
+      core_release_cycle = 0;
+      fabric_reset_edges = 0;
+      last_release_fabric = 0;
+      release_watch = 1'b0;
+      readyout_watch = 1'b0;
+      master_idle_steps = 0;
+      ahb_active = 1'b0;
+
+      ports.scan_en = 1'b0;
+      ports.test_mode = 1'b0;
+      ports.scan_in = '0;
+      ports.ahb_hwdata = '0;
+      ports.ahb_hburst = '0;
+      ports.ahb_hprot = '0;
+      ports.ahb_hmastlock = 1'b0;
+      present_idle();
+
+      // resets from time zero, but for the arbitrary start
+      ports.core_rst_n = (test_name == "resetrandom");
+      ports.fabric_rst_n = (test_name == "resetrandom");
+      if (test_name != "resetrandom") begin
+        reset_events = 1;
+      end
+    endfunction
+
+    task automatic main();
+      #(0.001);
+      apply();
+      fork
+        core_loop();
+        fabric_loop();
+        ahb_server();
+        watchdog();
+      join_none
+      scene = new(random);
+      case (test_name)
+        "workload": test_workload();
+        "latency": test_latency();
+        "tables": test_tables();
+        "exceptions": test_exceptions();
+        "backtoback": test_backtoback();
+        "routeslots": test_routeslots();
+        "corereset": test_corereset();
+        "bridgereset": test_bridgereset();
+        "resetrandom": test_resetrandom();
+        default: fail($sformatf("no test named %s", test_name));
+      endcase
+      finish_run();
+    endtask
+
+  endclass
+
+endpackage
+
+module paddlefish_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import paddlefish_pkg::*;
+  import paddlefish_bench::*;
+
+  paddlefish_ports ports ();
+
+  upf_bench bench;
+
+  // inputs as the design sees them
+  logic core_rst_n = 1'b0;
+  logic fabric_rst_n = 1'b0;
+  logic in_valid [LANES];
+  logic in_first [LANES];
+  logic [255:0] in_data [LANES];
+  logic out_ready [LANES];
+  logic ahb_hsel = 1'b0;
+  logic [31:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = 2'b00;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [2:0] ahb_hburst = '0;
+  logic [3:0] ahb_hprot = '0;
+  logic ahb_hmastlock = 1'b0;
+  logic [31:0] ahb_hwdata = '0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+
+  // Values written through the interface handle do not wake combinational logic in the design, so the bench
+  // raises apply after each change and they are copied here.
+  always @(ports.apply) begin
+    core_rst_n = ports.core_rst_n;
+    fabric_rst_n = ports.fabric_rst_n;
+    for (int i = 0; i < LANES; i++) begin
+      in_valid[i] = ports.in_valid[i];
+      in_first[i] = ports.in_first[i];
+      in_data[i] = ports.in_data[i];
+      out_ready[i] = ports.out_ready[i];
+    end
+    ahb_hsel = ports.ahb_hsel;
+    ahb_haddr = ports.ahb_haddr;
+    ahb_htrans = ports.ahb_htrans;
+    ahb_hwrite = ports.ahb_hwrite;
+    ahb_hsize = ports.ahb_hsize;
+    ahb_hburst = ports.ahb_hburst;
+    ahb_hprot = ports.ahb_hprot;
+    ahb_hmastlock = ports.ahb_hmastlock;
+    ahb_hwdata = ports.ahb_hwdata;
+    scan_en = ports.scan_en;
+    test_mode = ports.test_mode;
+    scan_in = ports.scan_in;
+  end
+
+  // the slave is alone on its bus, so its HREADYOUT is the bus HREADY
+  paddlefish dut (
+    .core_clk(ports.core_clk),
+    .core_rst_n(core_rst_n),
+    .fabric_clk(ports.fabric_clk),
+    .fabric_rst_n(fabric_rst_n),
+    .in0_valid(in_valid[0]),
+    .in0_first(in_first[0]),
+    .in0_data(in_data[0]),
+    .in0_ready(ports.in_ready[0]),
+    .in1_valid(in_valid[1]),
+    .in1_first(in_first[1]),
+    .in1_data(in_data[1]),
+    .in1_ready(ports.in_ready[1]),
+    .in2_valid(in_valid[2]),
+    .in2_first(in_first[2]),
+    .in2_data(in_data[2]),
+    .in2_ready(ports.in_ready[2]),
+    .in3_valid(in_valid[3]),
+    .in3_first(in_first[3]),
+    .in3_data(in_data[3]),
+    .in3_ready(ports.in_ready[3]),
+    .out0_valid(ports.out_valid[0]),
+    .out0_data(ports.out_data[0]),
+    .out0_result(ports.out_result[0]),
+    .out0_ready(out_ready[0]),
+    .out1_valid(ports.out_valid[1]),
+    .out1_data(ports.out_data[1]),
+    .out1_result(ports.out_result[1]),
+    .out1_ready(out_ready[1]),
+    .out2_valid(ports.out_valid[2]),
+    .out2_data(ports.out_data[2]),
+    .out2_result(ports.out_result[2]),
+    .out2_ready(out_ready[2]),
+    .out3_valid(ports.out_valid[3]),
+    .out3_data(ports.out_data[3]),
+    .out3_result(ports.out_result[3]),
+    .out3_ready(out_ready[3]),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hburst(ahb_hburst),
+    .ahb_hprot(ahb_hprot),
+    .ahb_hmastlock(ahb_hmastlock),
+    .ahb_hready(ports.ahb_hreadyout),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hreadyout(ports.ahb_hreadyout),
+    .ahb_hresp(ports.ahb_hresp),
+    .ahb_hrdata(ports.ahb_hrdata),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(ports.scan_out)
+  );
+
+  // clocks; the fabric clock starts at an odd phase and is stretched now and then to move it
+  initial begin
+    for (int i = 0; i < LANES; i++) begin
+      in_valid[i] = 1'b0;
+      in_first[i] = 1'b0;
+      in_data[i] = '0;
+      out_ready[i] = 1'b1;
+    end
+    ports.core_clk = 1'b0;
+    ports.fabric_clk = 1'b0;
+    bench = new(ports);
+    fork
+      forever begin
+        #(ports.core_period / 2.0);
+        ports.core_clk = ~ports.core_clk;
+      end
+      begin
+        #(ports.fabric_phase);
+        forever begin
+          #(ports.fabric_period / 2.0);
+          ports.fabric_clk = ~ports.fabric_clk;
+          if (!ports.fabric_clk && ports.fabric_stretch > 0.0) begin
+            #(ports.fabric_stretch);
+            ports.fabric_stretch = 0.0;
+          end
+        end
+      end
+    join_none
+    bench.main();
+  end
+
+endmodule
