@@ -171,7 +171,7 @@ addressed to. A VRF entry has one word, which is also its last.
 A read of word 0 reads the entry from the table into the read-holding register
 and returns word 0. A read of any other word returns that word of the
 read-holding register, as loaded by the last word-0 read in that partition, of
-whatever table.
+whatever table. Words above the width of the entry last loaded read as 0.
 
 Resets
 ------

@@ -277,8 +277,17 @@ Headers leave each lane in the order in which they entered it, one egress beat
 each. Lanes are independent. Each lane takes one beat a cycle while
 ``in<i>_ready`` is high, so one header every four cycles. It lowers
 ``in<i>_ready`` while it is in reset or clearing, while its header buffer (64
-entries) is full, for one packet slot around each rule-store access, and when
-the top holds the lane for a route table slot (see Route table accesses).
+entries) is full, while it holds no free request credit, for at least one packet
+slot around each rule-store access and until that access is done, and when the
+top holds the lane for a route table slot (see Route table accesses). With
+egress held, a lane takes 65 headers: 64 in the buffer and one in the egress
+register.
+
+Each buffer slot has a record of the packet's result fields and a response
+entry in flops beside the buffer macro. The next header to leave and its record
+are read ahead into a head register, so the egress register loads in the cycle
+after the route response arrives. A truncated header cancels its own session
+lookup.
 
 Latency schedule
 ----------------
@@ -333,10 +342,16 @@ and the access rides that slot with its table address. A write reaches each
 memory at the stage at which lookups read it, so a lookup sees every route
 table wholly as it was before or wholly as it is after the write, as its slot is
 before or after the write's slot. At full load the top makes up each taken slot
-by holding one lane's ``in<i>_ready`` low for one packet slot, the lanes taken
-in turn, so the request queues hold no lasting backlog. The hold is made only
-when a request was waiting as the slot was taken. It lasts four cycles and
-starts in the second cycle after the slot, lanes 0 to 3 in turn.
+by holding one lane's ``in<i>_ready`` low for one packet slot, so the request
+queues hold no lasting backlog. The hold is made only when a request was
+waiting as the slot was taken, and it goes to the waiting lane that the round
+robin would grant last. That lane's request is the one pushed into its next
+packet slot, and after the hold the lane is granted first, so every lane's
+latency returns to its uncontended value. Holding another lane would also
+drain the queues, but the lane granted last would stay one cycle late, because
+its header buffer read-ahead has no slack at full rate. The hold lasts four
+cycles and starts in the second cycle after the slot. Under steady load the
+lanes are held in turn.
 
 Top level
 ---------
@@ -364,8 +379,10 @@ Every signal that crosses a partition boundary is launched by a flop, and no
 combinational path crosses a level. The partitions take every input straight
 into a flop. The top captures three lane outputs through one level of enable or
 select logic: ``in_ready`` and ``out_valid`` into the load enables of its port
-registers, and ``rreq_valid`` into the arbiter's bypass. Registering them first
-would add a cycle to the ready loop and to the schedule.
+registers, and ``rreq_valid`` into the arbiter's bypass. The lane takes
+``out_ready`` through one gate into its ``out_valid`` flop, to hold a beat until
+it is taken. Registering these first would add a cycle to the ready loops and
+to the schedule.
 
 Lane ports
 ~~~~~~~~~~
