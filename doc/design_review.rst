@@ -32,7 +32,8 @@ in :doc:`spec`, and the test or run that covers it. Bench runs are named by thei
        slot ever drained, so latency grew by a cycle for each access.
      - minor
      - The top makes up each taken slot by holding one lane's ``in<i>_ready``
-       low for one packet slot, the lanes in turn.
+       low for one packet slot, the waiting lane that the round robin would
+       serve last.
      - bench ``routeslots``: a route write every 1,000 cycles at full rate,
        latency back to its uncontended value, accepted headers counted
    * - DR-3

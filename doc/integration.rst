@@ -38,11 +38,14 @@ Ports                              Functional mode     Shift mode
 =================================  ==================  ===================
 data, control, configuration,      650 ps in and out,  2.0 ns in and out,
 scan chains, registered reset      0 minimum           0 minimum
-``scan_en``, ``test_mode``         0 ps                2.0 ns
+``scan_en``, ``test_mode``         400 ps in           2.0 ns in
 =================================  ==================  ===================
 
-``scan_en`` and ``test_mode`` are constant in functional mode. Their input delay
-of 0 lets the flow, which times one constraint set with both signals free, build
-their buffer trees over the whole period while it repairs hold on the shift
-paths. Sign-off holds both signals by case analysis in each mode. Every port is
-driven by ``BUFx2_ASAP7_75t_L`` and loaded with 5 fF, as at the top.
+``scan_en`` and ``test_mode`` are constant in functional mode, and sign-off
+holds both by case analysis in each mode. The flow times one constraint set
+with both signals free, so that it repairs hold on the shift paths, and there
+their trees must still fit one period. The top's tree runs from the scan ports
+on the east edge to the far lane in about 400 ps, which leaves each partition
+570 ps for its own tree of several thousand scan enable pins and the setup of
+the scan flops. Every port is driven by ``BUFx2_ASAP7_75t_L`` and loaded with
+5 fF, as at the top.

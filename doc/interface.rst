@@ -59,7 +59,7 @@ source holds its beat until it is taken. Framing by ``in<i>_first`` is given in
 - for one packet slot (at least four cycles) around each rule-store access of
   that lane,
 - for one packet slot when the top takes a route slot for a route table access
-  at full load, one lane at a time in turn.
+  at full load, the waiting lane that the arbiter would serve last.
 
 Egress
 ------

@@ -286,7 +286,10 @@ register.
 Each buffer slot has a record of the packet's result fields and a response
 entry in flops beside the buffer macro. The next header to leave and its record
 are read ahead into a head register, so the egress register loads in the cycle
-after the route response arrives. A truncated header cancels its own session
+after the route response arrives. The read-ahead waits in a cycle in which a new
+header is written to the buffer, so a response that arrives one cycle late can
+keep a lane's later headers one cycle late while its requests wait three cycles
+at the arbiter. A truncated header cancels its own session
 lookup.
 
 Latency schedule

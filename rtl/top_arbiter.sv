@@ -35,7 +35,8 @@ module top_arbiter
   logic [LANE_BITS-1:0] selected_lane;
   logic [LANES-1:0] after_last;
   logic [LANES-1:0] masked_waiting;
-  logic [LANE_BITS-1:0] makeup_lane;
+  logic [LANES-1:0] second_pass;
+  logic [LANES-1:0] makeup_lane;
 
   // request queues
   // A request goes straight to the arbiter register when its queue is empty
@@ -119,18 +120,29 @@ module top_arbiter
   end
 
   // make-up holds
-  // An empty slot taken while a request waits leaves one request of backlog,
-  // so one lane in turn gives up one packet slot of ingress to drain it.
+  // Hold the waiting lane that the round robin would grant last: its request is
+  // the one pushed into its next packet slot, and after the hold it is granted
+  // first. Holding another lane drains the queues too, but leaves the lane
+  // granted last one cycle late for good, as its header read-ahead has no slack.
+  always_comb begin
+    second_pass = waiting & ~after_last;
+    makeup_lane = '0;
+    for (int i = 0; i < LANES; i++) begin
+      if (second_pass != '0) begin
+        if (second_pass[i]) begin
+          makeup_lane = LANES'(1) << i;
+        end
+      end else if (waiting[i]) begin
+        makeup_lane = LANES'(1) << i;
+      end
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       makeup_hold <= '0;
-      makeup_lane <= '0;
     end else begin
-      makeup_hold <= '0;
-      if (empty_slot && |waiting) begin
-        makeup_hold[makeup_lane] <= 1'b1;
-        makeup_lane <= makeup_lane + 1'b1;
-      end
+      makeup_hold <= empty_slot ? makeup_lane : '0;
     end
   end
 
