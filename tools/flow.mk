@@ -1,0 +1,124 @@
+FLOW_HOME ?= /opt/orfs/flow
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+NUM_CORES ?= 4
+
+# the platform's list, plus DFFHQx4, which has no scan twin
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# each level's sources, as its design description lists them
+rtl_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
+HARD_BLOCKS_paddlefish = lane route
+
+results = build/$(1)/results/asap7/$(1)/base
+.SECONDEXPANSION:
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
+	-o $(CURDIR)/$(call results,$(1))/1_2_yosys.v -o $(CURDIR)/$(call results,$(1))/1_2_yosys.sdc
+
+# a stage whose hooks changed is removed, so that it is redone with all that follows
+redo = odb=$(call results,$(1))/$(2).odb; \
+	if [ -f $$odb ] && [ -n "$$(find $(3) -newer $$odb)" ]; then echo "redo $(2)"; rm -f $$odb; fi
+redo_stale = $(call redo,$(1),2_1_floorplan,flow/common.mk flow/$(1)/config.mk flow/pins.tcl flow/scan_swap.tcl); \
+	$(call redo,$(1),2_2_floorplan_macro,flow/macros.tcl $(if $(filter paddlefish,$(1)),flow/paddlefish/row.tcl flow/paddlefish/regions.tcl)); \
+	$(call redo,$(1),2_4_floorplan_pdn,$(if $(filter paddlefish,$(1)),flow/paddlefish/pdn.tcl,flow/pdn.tcl)); \
+	$(call redo,$(1),3_3_place_gp,flow/scan_stitch.tcl); \
+	$(call redo,$(1),3_4_place_resized,flow/drop_guides.tcl flow/place_repair.tcl)
+
+# a DEF beside each saved stage, for the open tools and the early sign-off run
+write_defs = for stage in $(2); do \
+	  [ $(call results,$(1))/$$stage.def -nt $(call results,$(1))/$$stage.odb ] || \
+	  STAGE=$(call results,$(1))/$$stage $(LAYPNR) -exit -no_init scripts/write_def.tcl > /dev/null || exit 1; \
+	done
+
+.PHONY: synth-lane synth-route synth-paddlefish
+synth-lane synth-route synth-paddlefish: synth-%: build/%/synth.v
+
+build/%/synth.v: tools/synth.tcl constraints/%.sdc designs/%.json $$(call rtl_files,$$*)
+	mkdir -p build/$*
+	RTL_FILES="$(or $(RTL_FILES),$(call rtl_files,$*))" HARD_BLOCKS="$(HARD_BLOCKS_$*)" SYNTH_SDC=constraints/$*.sdc NUM_CORES=$(NUM_CORES) \
+	  $(GATESYN) tools/synth.tcl $* build/$* > build/$*/synth.log 2>&1 || (tail -20 build/$*/synth.log; exit 1)
+	grep -E '^(cells|registers|area|worst slack)' build/$*/synth.log
+
+# the netlist and its constraints enter the flow as its synthesis results
+define flow_input
+$(call results,$(1))/1_2_yosys.v: build/$(1)/synth.v constraints/$(1).sdc
+	mkdir -p $$(@D)
+	cp build/$(1)/synth.v $$@
+	cp constraints/$(1).sdc $$(@D)/1_2_yosys.sdc
+	rm -f $$(@D)/1_synth.odb
+endef
+$(foreach level,lane route paddlefish,$(eval $(call flow_input,$(level))))
+.SECONDARY:
+
+.PHONY: floorplan-lane floorplan-route floorplan-paddlefish
+floorplan-lane floorplan-route floorplan-paddlefish: floorplan-%: $$(call results,$$*)/1_2_yosys.v
+	$(call redo_stale,$*)
+	$(call orfs,$*) floorplan
+	$(call write_defs,$*,2_floorplan)
+
+.PHONY: place-lane place-route place-paddlefish
+place-lane place-route place-paddlefish: place-%: $$(call results,$$*)/1_2_yosys.v
+	$(call redo_stale,$*)
+	$(call orfs,$*) place
+	$(call write_defs,$*,2_floorplan 3_3_place_gp 3_4_place_resized 3_place)
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/scripts/report_paths.tcl RUN_LOG_NAME_STEM=paths > /dev/null
+	sed -n '/^worst slack/,$$p' build/$*/logs/asap7/$*/base/paths.log > build/$*/paths.txt
+	head -3 build/$*/paths.txt
+
+place-paddlefish: abstract-lane abstract-route
+
+# global placement only, as far as CI takes the main partition
+.PHONY: global-place-lane
+global-place-lane: $(call results,lane)/1_2_yosys.v
+	$(call redo_stale,lane)
+	$(call orfs,lane) $(CURDIR)/$(call results,lane)/3_3_place_gp.odb
+	$(call write_defs,lane,2_floorplan 3_3_place_gp)
+
+# a partition's LEF and timing views for the top, from its placed database and an SDC without the board drivers
+.PHONY: abstract-lane abstract-route
+abstract-lane abstract-route: abstract-%: place-%
+	mkdir -p build/$*/views
+	grep -v set_driving_cell constraints/$*.sdc > build/$*/views/$*.sdc
+	for corner in slow fast typical; do \
+	  $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(CURDIR)/build/$*/views > /dev/null || exit 1; \
+	done
+
+# equivalence of the last netlist of the CI flow with the RTL, in functional mode: scan_en held at 0, scan outputs off both
+lib_dir = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+comma = ,
+space = $(subst ,, )
+slow_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(lib_dir)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) \
+	$(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_64x256 fakeram7_64x28,$(lib_dir)/$(macro).lib)
+eqcheck_dir = $(realpath build)/lane/eqcheck
+
+.PHONY: eqcheck-lane
+eqcheck-lane: global-place-lane
+	rm -rf $(eqcheck_dir) && mkdir -p $(eqcheck_dir)/reference $(eqcheck_dir)/layout
+	$(GATESYN) ref --top lane $(addprefix --lib ,$(slow_libs)) --remove-port scan_out \
+	  --findings $(eqcheck_dir)/reference/findings.txt -o $(eqcheck_dir)/reference/lane.v $(call rtl_files,lane) \
+	  > $(eqcheck_dir)/reference.log 2>&1 || (tail -20 $(eqcheck_dir)/reference.log; exit 1)
+	STAGE=$(call results,lane)/3_3_place_gp NETLIST=$(eqcheck_dir)/layout/lane.v \
+	  $(LAYPNR) -exit -no_init scripts/strip_scan_outputs.tcl > $(eqcheck_dir)/layout.log 2>&1
+	cp -r build/lane/stages $(eqcheck_dir)/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['reference/lane.v', 'reference/lane.v.boxes']" \
+	  "  - ['layout/lane.v', 'reference/lane.v.boxes']" \
+	  "verilog_design1_top: 'lane'" \
+	  "verilog_design2_top: 'lane'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(slow_libs)))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['core_clk']" \
+	  "constants: {scan_en: 0}" \
+	  "ignored_cells: ['TAPCELL*']" \
+	  "hints: ['stages']" \
+	  "threads: $(NUM_CORES)" \
+	  "budget_wall_s: 1800" \
+	  "report_json: 'report.json'" > $(eqcheck_dir)/job.yaml
+	cd $(eqcheck_dir) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
