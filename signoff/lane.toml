@@ -9,11 +9,11 @@ gds = "build/lane/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/lane.sdc", "constraints/mode_func.sdc"]
+sdc = ["constraints/mode_func.sdc", "constraints/lane.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/lane_shift.sdc", "constraints/mode_shift.sdc"]
+sdc = ["constraints/mode_shift.sdc", "constraints/lane_shift.sdc"]
 
 [[timing.port]]
 name = "*"

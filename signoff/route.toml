@@ -9,11 +9,11 @@ gds = "build/route/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/route.sdc", "constraints/mode_func.sdc"]
+sdc = ["constraints/mode_func.sdc", "constraints/route.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/route_shift.sdc", "constraints/mode_shift.sdc"]
+sdc = ["constraints/mode_shift.sdc", "constraints/route_shift.sdc"]
 
 [[timing.port]]
 name = "*"

@@ -1,0 +1,19 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME = paddlefish
+export DESIGN_NICKNAME = paddlefish
+export SDC_FILE = $(PROJECT_DIR)/constraints/paddlefish.sdc
+
+# partitions placed and abstracted at their own level
+PARTITIONS = lane route
+export ADDITIONAL_LEFS += $(foreach block,$(PARTITIONS),$(PROJECT_DIR)/build/$(block)/views/$(block).lef)
+export SLOW_LIB_FILES += $(foreach block,$(PARTITIONS),$(PROJECT_DIR)/build/$(block)/views/$(block)_slow.lib)
+export FAST_LIB_FILES += $(foreach block,$(PARTITIONS),$(PROJECT_DIR)/build/$(block)/views/$(block)_fast.lib)
+
+# 12,172 sites by 726 rows: a west end of 348 sites, five partitions with 200-site channels, a south strip of 44 rows
+export DIE_AREA = 0 0 657.288 196.02
+export CORE_AREA = 1.08 1.08 656.208 194.94
+export PDN_TCL = $(FLOW_DIR)/paddlefish/pdn.tcl
+
+export MAX_ROUTING_LAYER = M7
+export SCAN_CHAINS = 10:core_clk 11:fabric_clk
