@@ -45,7 +45,7 @@ check-floorplan-one:
 .PHONY: check-floorplan-case
 check-floorplan-case:
 	mkdir -p build/lane/cases
-	MACRO_LEFS="$(call macro_lefs,lane)" DEF=$(call results,lane)/3_place.def OUT=build/lane/cases/flipped_way.def \
+	MACRO_LEFS="$(call macro_lefs,lane)" DEF=$(or $(CASE_DEF),$(call results,lane)/3_place.def) OUT=build/lane/cases/flipped_way.def \
 	  $(OPENROAD) -exit -no_splash tests/cases/flipped_way.tcl > build/lane/cases/flipped_way.log 2>&1
 	$(call check_floorplan,lane,build/lane/cases/flipped_way.def) > build/lane/cases/flipped_way.txt; \
 	  cat build/lane/cases/flipped_way.txt; \
@@ -60,3 +60,4 @@ ci-flow: global-place-lane
 	$(SIGNOFF) run signoff/lane.toml --early $(call results,lane)/3_3_place_gp.def
 	$(call check_floorplan,lane,$(call results,lane)/3_3_place_gp.def) | tee build/lane/ci_check_floorplan.txt
 	grep -q 'check-floorplan lane: PASS' build/lane/ci_check_floorplan.txt
+include ci.mk

@@ -1,0 +1,15 @@
+# what runs on every landing
+.PHONY: ci ci-function ci-views ci-early
+ci: ci-function ci-flow eqcheck-lane ci-early
+	$(MAKE) --no-print-directory check-floorplan-case CASE_DEF=$(call results,lane)/3_3_place_gp.def
+
+ci-function:
+	$(SIGNOFF) lock
+	$(SIGNOFF) run signoff/paddlefish.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+
+# the top's early run reads the placed partitions' views
+ci-views: abstract-lane abstract-route
+
+ci-early: ci-views synth-paddlefish
+	$(SIGNOFF) run signoff/route.toml --early $(call results,route)/3_place.def
+	$(SIGNOFF) run signoff/paddlefish.toml --early build/paddlefish/synth.v
