@@ -49,3 +49,41 @@ on the east edge to the far lane in about 400 ps, which leaves each partition
 570 ps for its own tree of several thousand scan enable pins and the setup of
 the scan flops. Every port is driven by ``BUFx2_ASAP7_75t_L`` and loaded with
 5 fF, as at the top.
+
+Clocks and resets
+-----------------
+
+``core_clk`` (1.0 GHz) and ``fabric_clk`` (500 MHz) are asynchronous to each
+other, and the block synchronizes every crossing itself. ``core_rst_n`` and
+``fabric_rst_n`` may be asserted and released at any time, alone or together,
+and must each be held low for at least 16 fabric cycles (32 ns). After a core
+reset the block is ready for traffic and table accesses once STATUS bit 0 reads
+1, about 270 core cycles after release. A fabric reset alone leaves traffic
+running.
+
+Software
+--------
+
+Tables are written over the AHB-Lite port with word transfers only. Wide
+entries are written word by word, with the last word committing the entry, and
+read with word 0 first. Software writes a session's rules before the session
+entry, children before their parent, and a VRF entry last, as
+:doc:`interface` states. Each route table access costs one request slot, which
+the top makes up by holding one lane's ingress for one packet slot.
+
+Test
+----
+
+``scan_in[11:0]`` and ``scan_out[11:0]`` carry twelve chains: two for each lane,
+two for the route partition, one for the top's core clock domain and one for
+its fabric clock domain. In shift mode both clock ports carry the 100 MHz shift
+clock and ``scan_en`` and ``test_mode`` are high.
+
+Views
+-----
+
+Each partition is handed over as an abstract LEF with its supply pins on M6, a
+Liberty view for each corner written in a timer session of its own from an SDC
+without board drivers, its netlist, SPEF and SDC. The views of the placed
+partitions rest on ideal clocks and are estimates until the routed views
+replace them.
