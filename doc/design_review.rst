@@ -93,15 +93,15 @@ in :doc:`spec`, and the test or run that covers it. Bench runs are named by thei
        1,026 ps at SS against 1,000 ps.
      - serious
      - A two-cycle count inside six-cycle levels, with room for a third.
-     - route placed at SS; the path from the bitmap register to the child
-       address flop is read in the run record
+     - route placed at SS; the path from the partial-count register to the
+       child address flop is read in run 003 (+62.6 ps)
    * - DR-10
      - A column of bitmap, child, bitmap and child arrays is 177.6 um tall in a
        175 um partition.
      - serious
      - Bitmaps along the outer edge and child arrays in an inner column on each
        side, with the level logic in a channel between.
-     - route floorplan run with macro placement; early sign-off run and the
+     - route floorplan and placement (run 003), the early sign-off run and the
        project's floorplan check
    * - DR-11
      - Session address at 1, read at 2, register at 3 and rule addresses at 4 to
@@ -115,7 +115,8 @@ in :doc:`spec`, and the test or run that covers it. Bench runs are named by thei
      - minor
      - Stated in the plan; ``SESSION_WAYS`` stays at 4 unless the first
        synthesis shows another value nearer the planned size.
-     - cell count of the first synthesis, recorded with the chosen value
+     - cell count of the first synthesis, recorded with the chosen value of 4
+       in run 001
    * - DR-13
      - At FF, 5% OCV on about 225 ps of non-common clock adds about 22 ps on
        some 3,000 boundary bits; with scan this costs about 6% of cell area in
