@@ -3,11 +3,9 @@
   "files": [
     "rtl/paddlefish_pkg.sv",
     "rtl/sram_256x64.sv",
-    "rtl/sram_256x128.sv",
     "rtl/sram_64x256.sv",
     "rtl/sram_64x28.sv",
     "rtl/clock_gate.sv",
-    "rtl/sync_2ff.sv",
     "rtl/route_config.sv",
     "rtl/route_delay.sv",
     "rtl/route_level.sv",
@@ -30,6 +28,8 @@
   "bench": {
     "top": "paddlefish_tb",
     "files": [
+      "rtl/sram_256x128.sv",
+      "rtl/sync_2ff.sv",
       "rtl/lane_buffer.sv",
       "rtl/lane_config.sv",
       "rtl/lane_egress.sv",
