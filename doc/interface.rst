@@ -55,7 +55,9 @@ source holds its beat until it is taken. Framing by ``in<i>_first`` is given in
 
 - from the cycle before the core enters reset until the lane has left reset and
   finished its session clear,
-- while the lane's header buffer is full (egress back-pressure),
+- while the lane's header buffer is full (egress back-pressure): with
+  ``out<i>_ready`` held low, 66 headers are taken on lane i, 65 in the lane
+  and one in the top's egress port registers,
 - for one packet slot (at least four cycles) around each rule-store access of
   that lane,
 - for one packet slot when the top takes a route slot for a route table access

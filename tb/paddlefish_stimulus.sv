@@ -40,6 +40,12 @@ package paddlefish_stimulus;
     logic [31:0] data;
   } write_t;
 
+  typedef struct {
+    logic [31:0] address;
+    logic [255:0] value;
+    int words;
+  } entry_t;
+
   // header fields; length_margin is the outer total length past the inner 20 bytes
   typedef struct {
     logic [31:0] teid;
@@ -280,6 +286,40 @@ package paddlefish_stimulus;
       end
     endfunction
 
+    // Entries of one partition go out nearest first, each the one whose leading words the staging register
+    // holds most of, since those words need no write.
+    function void add_entries(ref entry_t entries[$]);
+      int partition;
+      int best;
+      int best_saved;
+      int saved;
+      while (entries.size() > 0) begin
+        best = 0;
+        best_saved = -1;
+        foreach (entries[n]) begin
+          partition = int'(entries[n].address[19:16]) - 1;
+          saved = 0;
+          for (int k = 0; k < entries[n].words - 1; k++) begin
+            saved += int'(staged_known[partition][k] && staged[partition][k] == entries[n].value[32 * k +: 32]);
+          end
+          if (saved > best_saved) begin
+            best = n;
+            best_saved = saved;
+          end
+        end
+        add_entry(entries[best].address, entries[best].value, entries[best].words);
+        entries.delete(best);
+      end
+    endfunction
+
+    function entry_t entry_at(input logic [31:0] address, input logic [255:0] value, input int words);
+      entry_t item;
+      item.address = address;
+      item.value = value;
+      item.words = words;
+      return item;
+    endfunction
+
     // routes
 
     function void add_route(input int v, input logic [31:0] prefix, input int bytes, input logic [17:0] hop);
@@ -327,6 +367,8 @@ package paddlefish_stimulus;
       int start;
       int key;
       logic [63:0] entry;
+      int index;
+      entry_t level_entries[$];
 
       // routed VRFs, a default-only one and an empty one
       for (int v = 0; v < routed; v++) begin
@@ -418,20 +460,21 @@ package paddlefish_stimulus;
         child_entry[place] = entry;
       end
 
-      // children before their node, deepest level first, VRFs last
+      // a level's nodes and children before the level above, VRFs last
       for (int level = ROUTE_LEVELS - 1; level >= 0; level--) begin
         for (int node = 0; node < 64; node++) begin
           if (node_used[level][node]) begin
             for (int b = 0; b < 256; b++) begin
               if (map[level][node][b]) begin
                 key = level * 65536 + node * 256 + b;
-                add_entry(child_address(level, (node_base[level][node] + popcount_below(map[level][node], b)) % 256),
-                          {192'd0, child_entry[key]}, 2);
+                index = (node_base[level][node] + popcount_below(map[level][node], b)) % 256;
+                level_entries.push_back(entry_at(child_address(level, index), {192'd0, child_entry[key]}, 2));
               end
             end
-            add_entry(bitmap_address(level, node), map[level][node], 8);
+            level_entries.push_back(entry_at(bitmap_address(level, node), map[level][node], 8));
           end
         end
+        add_entries(level_entries);
       end
       for (int v = 0; v < 64; v++) begin
         if (vrf_used[v]) begin
@@ -497,6 +540,7 @@ package paddlefish_stimulus;
 
     function void build_rules(input int lane);
       logic [127:0] entry;
+      entry_t rules[$];
       for (int list = 0; list < lists_per_lane; list++) begin
         for (int k = 0; k < 4; k++) begin
           entry = random_rule();
@@ -509,9 +553,10 @@ package paddlefish_stimulus;
             entry[RULE_QFI_EN] = 1'b0;
             entry[RULE_PREC_LSB +: 8] = 8'd200;
           end
-          add_entry(rule_address(lane, 4 * list + k), {128'd0, plain_rule(entry)}, 4);
+          rules.push_back(entry_at(rule_address(lane, 4 * list + k), {128'd0, plain_rule(entry)}, 4));
         end
       end
+      add_entries(rules);
     endfunction
 
     // sessions

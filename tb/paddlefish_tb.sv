@@ -123,6 +123,8 @@ package paddlefish_bench;
     longint delivered_total;
     int latency_max;
     int window_latency_max;
+    int last_latency [LANES];
+    longint last_complete [LANES];
     longint exception_seen [16];
     longint action_seen [4];
     longint high_offset_seen;
@@ -255,6 +257,8 @@ package paddlefish_bench;
       end
       if (item.complete_cycle >= 0) begin
         latency = int'(present_cycle[lane] - item.complete_cycle);
+        last_latency[lane] = latency;
+        last_complete[lane] = item.complete_cycle;
         if (latency > latency_max) begin
           latency_max = latency;
         end
@@ -968,6 +972,8 @@ package paddlefish_bench;
 
     task automatic test_workload();
       longint start;
+      longint lane_start [LANES];
+      longint low_start [LANES];
       int window;
       real rate;
       window = 4000;
@@ -976,10 +982,22 @@ package paddlefish_bench;
       start_feeding(3);
       core_wait(600);
       start = delivered_total;
+      for (int i = 0; i < LANES; i++) begin
+        lane_start[i] = delivered[i];
+        low_start[i] = ready_low_cycles[i];
+      end
       core_wait(window);
       rate = real'(delivered_total - start) / (real'(window) * core_period);
       $display("workload: %0d headers left in %0d core cycles", delivered_total - start, window);
       $display("FIGURE packet_rate_gpps %0.3f", rate);
+
+      // No table access runs and egress is always ready, so no lane may hold its ingress in the window.
+      for (int i = 0; i < LANES; i++) begin
+        if (delivered[i] - lane_start[i] < window / BEATS - 1 || ready_low_cycles[i] != low_start[i]) begin
+          fail($sformatf("lane %0d: %0d headers left in %0d cycles with in_ready low for %0d, expected one every %0d",
+                         i, delivered[i] - lane_start[i], window, ready_low_cycles[i] - low_start[i], BEATS));
+        end
+      end
       drain(3000);
       check_counters();
     endtask
@@ -1009,6 +1027,62 @@ package paddlefish_bench;
       end
       $display("latency: %0d cycles for isolated headers, %0d with a route table write in flight", plain, latency_max);
       $display("FIGURE latency_cycles %0d", latency_max);
+      arbitration_bursts(plain);
+    endtask
+
+    // Headers that close in the same cycle on several lanes meet at the arbiter, which grants them one a
+    // cycle in round-robin order after the lane granted last, so each later grant leaves one cycle later.
+    task automatic arbitration_bursts(input int plain);
+      int pointer;
+      int pick;
+      int members;
+      int order [$];
+      int lane;
+      pointer = 0;
+      for (int n = 0; n < 32; n++) begin
+        // A lone header fixes the lane granted last, and the group after it holds the next two lanes, that
+        // lane and the next, or a random choice of two or more.
+        pick = (n / 2) % LANES;
+        if (n % 2 == 0) begin
+          members = 1 << pick;
+        end else if (n < 2 * LANES) begin
+          members = (1 << ((pick + 1) % LANES)) | (1 << ((pick + 2) % LANES));
+        end else if (n < 4 * LANES) begin
+          members = (1 << pick) | (1 << ((pick + 1) % LANES));
+        end else begin
+          do begin
+            members = int'(random.below(16));
+          end while ($countones(members) < 2);
+        end
+        for (int i = 0; i < LANES; i++) begin
+          if (members[i]) begin
+            push_window(i, directed(i, window_builder::plain_packet(session_teid(i)), -1));
+          end
+        end
+        for (int i = 0; i < LANES; i++) begin
+          settle(i, 400);
+        end
+        core_wait(2);
+
+        // expected order, then the egress offsets
+        order.delete();
+        for (int step = 1; step <= LANES; step++) begin
+          lane = (pointer + step) % LANES;
+          if (members[lane]) begin
+            order.push_back(lane);
+          end
+        end
+        foreach (order[k]) begin
+          if (last_complete[order[k]] != last_complete[order[0]]) begin
+            fail($sformatf("bench fault: headers of burst %0d closed in different cycles", n));
+          end
+          if (last_latency[order[k]] != plain + k) begin
+            fail($sformatf("burst %0d after a grant to lane %0d: lane %0d left after %0d cycles, expected %0d as grant %0d",
+                           n, pointer, order[k], last_latency[order[k]], plain + k, k + 1));
+          end
+        end
+        pointer = order[order.size() - 1];
+      end
     endtask
 
     // tables
@@ -1226,6 +1300,136 @@ package paddlefish_bench;
       read_checked(32'(REG_STATUS), 1);
     endtask
 
+    // A word other than the last is left out where the staging register, as the model knows it, holds it.
+    function automatic void queue_entry(ref write_t writes[$], ref logic [31:0] staged [8], ref bit staged_known [8],
+                                        input logic [31:0] address, input logic [255:0] entry, input int words);
+      write_t one;
+      for (int k = 0; k < words; k++) begin
+        if (k == words - 1 || !staged_known[k] || staged[k] != entry[32 * k +: 32]) begin
+          one.address = address + 32'd4 * k;
+          one.data = entry[32 * k +: 32];
+          writes.push_back(one);
+          if (k != words - 1) begin
+            staged[k] = one.data;
+            staged_known[k] = 1'b1;
+          end
+        end
+      end
+    endfunction
+
+    function automatic int live_node(input int level);
+      for (int node = 0; node < 64; node++) begin
+        if (model.bitmap_known[level][node] == '1 && model.bitmap[level][node] != '0) begin
+          return node;
+        end
+      end
+      return 0;
+    endfunction
+
+    function automatic int spare_node(input int level);
+      for (int node = 63; node >= 0; node--) begin
+        if (model.bitmap_known[level][node] == '0) begin
+          return node;
+        end
+      end
+      return 63;
+    endfunction
+
+    // Every level gets a node whose bitmap has an aligned run of 16 set bits and about a quarter of its other
+    // bits set, so that the count below the address byte takes in scattered bits and every bit of the run.
+    // Each lookup ends at a clear bit one level further down, so the child that the dense level picks gives
+    // the next hop.
+    task automatic dense_routes(input int vrf_index, output logic [31:0] addresses [$]);
+      logic [255:0] map;
+      logic [63:0] entry;
+      logic [27:0] root;
+      logic [31:0] address;
+      logic [31:0] staged [8];
+      bit staged_known [8];
+      write_t writes[$];
+      int group;
+      int clear_bit;
+      int positions [4];
+      int nodes [ROUTE_LEVELS];
+      int bases [ROUTE_LEVELS];
+      bit free;
+
+      // bitmap, the same on every level
+      for (int k = 0; k < 8; k++) begin
+        map[32 * k +: 32] = random.next() & random.next();
+      end
+      group = 1 + int'(random.below(14));
+      map[16 * group +: 16] = '1;
+      map[16 * group + 21] = 1'b1;
+      clear_bit = 16 * group - 1;
+      map[clear_bit] = 1'b0;
+      positions = '{16 * group + 15, 16 * group + 9, 16 * group, 16 * group + 21};
+
+      // nodes and child bases on free entries
+      nodes[0] = vrf_index;
+      for (int level = 1; level < ROUTE_LEVELS; level++) begin
+        nodes[level] = spare_node(level);
+      end
+      for (int level = 0; level < ROUTE_LEVELS; level++) begin
+        bases[level] = 0;
+        for (int base = 64; base < 256; base++) begin
+          free = 1'b1;
+          foreach (positions[k]) begin
+            free = free & (model.child_known[level][(base + popcount_below(map, positions[k])) % 256] == '0);
+          end
+          if (free) begin
+            bases[level] = base;
+            break;
+          end
+        end
+        if (!free) begin
+          fail($sformatf("bench fault: no free child entries for the dense node of level %0d", level + 1));
+        end
+      end
+
+      // nodes, their children from the last level up, and the VRF
+      for (int k = 0; k < 8; k++) begin
+        staged[k] = model.staging[ROUTE_PARTITION][k];
+        staged_known[k] = model.staging_known[ROUTE_PARTITION][k];
+      end
+      for (int level = ROUTE_LEVELS - 1; level >= 0; level--) begin
+        queue_entry(writes, staged, staged_known, scene.bitmap_address(level, nodes[level]), map, 8);
+      end
+      for (int level = ROUTE_LEVELS - 1; level >= 0; level--) begin
+        foreach (positions[k]) begin
+          entry = '0;
+          entry[CHILD_NEXTHOP_VALID] = 1'b1;
+          entry[CHILD_NEXTHOP_LSB +: NEXTHOP_BITS] = 18'(random.next());
+          if (level < ROUTE_LEVELS - 1) begin
+            entry[CHILD_NODE_VALID] = 1'b1;
+            entry[CHILD_NODE_LSB +: 6] = 6'(nodes[level + 1]);
+            entry[CHILD_BASE_LSB +: 8] = 8'(bases[level + 1]);
+          end
+          queue_entry(writes, staged, staged_known,
+                      scene.child_address(level, (bases[level] + popcount_below(map, positions[k])) % 256),
+                      {192'd0, entry}, 2);
+        end
+      end
+      root = '0;
+      root[VRF_VALID] = 1'b1;
+      root[VRF_BASE_LSB +: 8] = 8'(bases[0]);
+      queue_entry(writes, staged, staged_known, scene.vrf_address(vrf_index), {228'd0, root}, 1);
+      ahb_load(writes);
+
+      // a lookup ending at each level, through each looked-up bit
+      addresses.delete();
+      for (int level = 0; level < ROUTE_LEVELS; level++) begin
+        foreach (positions[k]) begin
+          for (int byte_level = 0; byte_level < ROUTE_LEVELS; byte_level++) begin
+            address[31 - 8 * byte_level -: 8] = (byte_level < level) ? 8'(positions[(k + byte_level + 1) % 4]) :
+                                                 (byte_level == level) ? 8'(positions[k]) :
+                                                 (byte_level == level + 1) ? 8'(clear_bit) : 8'(random.next());
+          end
+          addresses.push_back(address);
+        end
+      end
+    endtask
+
     // exceptions
 
     task automatic test_exceptions();
@@ -1236,6 +1440,9 @@ package paddlefish_bench;
       logic [31:0] teid_other;
       logic [31:0] teid_drop;
       logic [31:0] teid_default;
+      logic [31:0] teid_dense;
+      logic [31:0] dense_addresses [$];
+      int dense_end;
       egress_t outcome;
       header_t header;
       logic [31:0] source_exact;
@@ -1256,41 +1463,39 @@ package paddlefish_bench;
         push_beat(i, 1'b0, noise_beat());
       end
 
-      // directed rule lists
+      // directed rule lists, used by lane 0 alone
       source_exact = scene.sources[0];
-      for (int i = 0; i < LANES; i++) begin
-        write_rule(i, 4 * 58, catch_all(8'd1, ACTION_FORWARD, 6'(scene.fixed_vrf)));
-        write_rule(i, 4 * 59, catch_all(8'd7, ACTION_FORWARD, 6'd1));
-        write_rule(i, 4 * 59 + 1, catch_all(8'd7, ACTION_FORWARD, 6'd2));
-        entry = catch_all(8'd3, ACTION_FORWARD, 6'd0);
-        entry[RULE_SRC_LSB +: 32] = source_exact;
-        entry[RULE_SRC_LEN_LSB +: 6] = 6'd45;
-        write_rule(i, 4 * 59 + 2, entry);
-        entry = catch_all(8'd2, ACTION_DROP, 6'd0);
-        entry[RULE_PROTO_EN] = 1'b1;
-        entry[RULE_PROTO_LSB +: 8] = 8'd99;
-        write_rule(i, 4 * 59 + 3, entry);
-        entry = catch_all(8'd1, ACTION_FORWARD, 6'd0);
-        entry[RULE_VALID] = 1'b0;
-        write_rule(i, 4 * 60, entry);
-        entry = catch_all(8'd1, ACTION_FORWARD, 6'd0);
-        entry[RULE_QFI_EN] = 1'b1;
-        entry[RULE_QFI_LSB +: 6] = 6'd7;
-        write_rule(i, 4 * 60 + 1, entry);
-        entry = catch_all(8'd1, ACTION_FORWARD, 6'd0);
-        entry[RULE_PROTO_EN] = 1'b1;
-        entry[RULE_PROTO_LSB +: 8] = 8'd99;
-        write_rule(i, 4 * 60 + 2, entry);
-        entry = catch_all(8'd1, ACTION_FORWARD, 6'd0);
-        entry[RULE_DST_LSB +: 32] = 32'hffff_ffff;
-        entry[RULE_DST_LEN_LSB +: 6] = 6'd32;
-        write_rule(i, 4 * 60 + 3, entry);
-        write_rule(i, 4 * 61, catch_all(8'd9, ACTION_EXCEPTION, 6'd0));
-        write_rule(i, 4 * 62, catch_all(8'd9, 2'd3, 6'd1));
-        write_rule(i, 4 * 63, catch_all(8'd9, ACTION_DROP, 6'(scene.fixed_vrf + 1)));
-        write_rule(i, 4 * 57, catch_all(8'd4, ACTION_FORWARD, 6'(scene.routed_vrfs)));
-      end
       lane = 0;
+      write_rule(lane, 4 * 58, catch_all(8'd1, ACTION_FORWARD, 6'(scene.fixed_vrf)));
+      write_rule(lane, 4 * 59, catch_all(8'd7, ACTION_FORWARD, 6'd1));
+      write_rule(lane, 4 * 59 + 1, catch_all(8'd7, ACTION_FORWARD, 6'd2));
+      entry = catch_all(8'd3, ACTION_FORWARD, 6'd0);
+      entry[RULE_SRC_LSB +: 32] = source_exact;
+      entry[RULE_SRC_LEN_LSB +: 6] = 6'd45;
+      write_rule(lane, 4 * 59 + 2, entry);
+      entry = catch_all(8'd2, ACTION_DROP, 6'd0);
+      entry[RULE_PROTO_EN] = 1'b1;
+      entry[RULE_PROTO_LSB +: 8] = 8'd99;
+      write_rule(lane, 4 * 59 + 3, entry);
+      entry = catch_all(8'd1, ACTION_FORWARD, 6'd0);
+      entry[RULE_VALID] = 1'b0;
+      write_rule(lane, 4 * 60, entry);
+      entry = catch_all(8'd1, ACTION_FORWARD, 6'd0);
+      entry[RULE_QFI_EN] = 1'b1;
+      entry[RULE_QFI_LSB +: 6] = 6'd7;
+      write_rule(lane, 4 * 60 + 1, entry);
+      entry = catch_all(8'd1, ACTION_FORWARD, 6'd0);
+      entry[RULE_PROTO_EN] = 1'b1;
+      entry[RULE_PROTO_LSB +: 8] = 8'd99;
+      write_rule(lane, 4 * 60 + 2, entry);
+      entry = catch_all(8'd1, ACTION_FORWARD, 6'd0);
+      entry[RULE_DST_LSB +: 32] = 32'hffff_ffff;
+      entry[RULE_DST_LEN_LSB +: 6] = 6'd32;
+      write_rule(lane, 4 * 60 + 3, entry);
+      write_rule(lane, 4 * 61, catch_all(8'd9, ACTION_EXCEPTION, 6'd0));
+      write_rule(lane, 4 * 62, catch_all(8'd9, 2'd3, 6'd1));
+      write_rule(lane, 4 * 63, catch_all(8'd9, ACTION_DROP, 6'(scene.fixed_vrf + 1)));
+      write_rule(lane, 4 * 57, catch_all(8'd4, ACTION_FORWARD, 6'(scene.routed_vrfs)));
       teid_route = free_teid(lane, way);
       write_session(lane, teid_route, way, 58, 0);
       teid_tie = free_teid(lane, way);
@@ -1305,6 +1510,10 @@ package paddlefish_bench;
       write_session(lane, teid_drop, way, 63, 0);
       teid_default = free_teid(lane, way);
       write_session(lane, teid_default, way, 57, 0);
+      write_rule(lane, 4 * 56, catch_all(8'd1, ACTION_FORWARD, 6'd48));
+      teid_dense = free_teid(lane, way);
+      write_session(lane, teid_dense, way, 56, 0);
+      dense_routes(48, dense_addresses);
 
       // truncation and a stray beat
       for (int beats = 1; beats < 4; beats++) begin
@@ -1485,6 +1694,18 @@ package paddlefish_bench;
       packet.words = '{4, 4, 4, 4, 1, 1, 1, 1};
       packet.length_margin = 12;
       push_window(lane, directed(lane, packet, 0));
+
+      // dense nodes, each lookup ending one level after its dense level
+      foreach (dense_addresses[k]) begin
+        packet = window_builder::plain_packet(teid_dense);
+        packet.destination = dense_addresses[k];
+        push_window(lane, directed(lane, packet, 0));
+        dense_end = (k / 4 < ROUTE_LEVELS - 1) ? k / 4 + 1 : ROUTE_LEVELS;
+        if (model.route_end != dense_end) begin
+          fail($sformatf("bench fault: dense lookup %08h ends at stage %0d, not %0d", dense_addresses[k],
+                         model.route_end, dense_end));
+        end
+      end
       settle(lane, 2000);
 
       // damaged headers on every lane
@@ -1576,7 +1797,51 @@ package paddlefish_bench;
       start_feeding(5);
       core_wait(300);
       drain(4000);
+      full_buffers();
       check_counters();
+    endtask
+
+    // Egress is held while every lane fills its header buffer, so that the responses of all 64 slots wait
+    // beside the buffer until egress is released. Each header takes a route hit, so a response kept for the
+    // wrong slot, or not kept at all, shows in its result.
+    task automatic full_buffers();
+      header_t header;
+      egress_t outcome;
+      longint start [LANES];
+      int found;
+      int tries;
+      for (int i = 0; i < LANES; i++) begin
+        stall_percent[i] = 100;
+        start[i] = accepted[i];
+        found = 0;
+        tries = 0;
+        while (found < 68 && tries < 4000) begin
+          header.window = window_builder::build_window(scene.packet_for(i), random);
+          header.truncated = 1'b0;
+          outcome = model.evaluate(i, header);
+          if (outcome.result[RES_ROUTE_HIT] && outcome.result[RES_EXCEPTION_LSB +: 4] inside {EXC_NONE, EXC_RULE_ACTION}) begin
+            push_window(i, header.window);
+            found++;
+          end
+          tries++;
+        end
+        if (found < 68) begin
+          fail($sformatf("bench fault: %0d of %0d headers for lane %0d take a route hit", found, tries, i));
+        end
+      end
+      core_wait(500);
+
+      // The lane holds 64 headers in its buffer and one in its egress register, and the top's egress port
+      // register and skid register can hold two more.
+      for (int i = 0; i < LANES; i++) begin
+        if (accepted[i] - start[i] < 65 || accepted[i] - start[i] > 67 || ports.in_ready[i]) begin
+          fail($sformatf("lane %0d took %0d headers with egress held, expected 65 to 67", i, accepted[i] - start[i]));
+        end
+        stall_percent[i] = 0;
+      end
+      for (int i = 0; i < LANES; i++) begin
+        settle(i, 1000);
+      end
     endtask
 
     // route slots
@@ -1587,8 +1852,16 @@ package paddlefish_bench;
       longint first_cycle;
       longint interval_start;
       int writes;
+      int level;
+      logic [31:0] spare;
       power_on();
       load_scene(12, 1'b1);
+
+      // staged words of the spare bitmaps written under traffic
+      for (int k = 1; k < 7; k++) begin
+        ahb_write(scene.bitmap_address(0, 63) + 32'd4 * k, random.next() | random.next());
+      end
+
       start_feeding(3);
       core_wait(600);
       window_latency_max = 0;
@@ -1604,6 +1877,15 @@ package paddlefish_bench;
         end else begin
           write_entry(scene.child_address(3, 255 - w), {192'd0, random.next(), random.next()}, 2);
         end
+
+        // A spare bitmap is written and read on one level and a live one read on another, while lookups pass
+        // both levels. No lookup reads the spare node, and the live one keeps its value.
+        level = w % ROUTE_LEVELS;
+        spare = scene.bitmap_address(level, spare_node(level));
+        ahb_write(spare + 32'd28, random.next() | random.next());
+        read_checked(spare, 1);
+        read_checked(spare + 32'd28, 1);
+        read_checked(scene.bitmap_address((level + 2) % ROUTE_LEVELS, live_node((level + 2) % ROUTE_LEVELS)), 1);
         core_wait(int'(interval_start + 500 - cycle));
         window_latency_max = 0;
         core_wait(int'(interval_start + 1000 - cycle));
@@ -1612,8 +1894,8 @@ package paddlefish_bench;
                          baseline));
         end
       end
-      $display("routeslots: %0d headers accepted in %0d cycles with %0d route table writes (%0d slots), latency %0d",
-               sum_accepted() - first_accepted, cycle - first_cycle, writes, int'(cycle - first_cycle), baseline);
+      $display("routeslots: %0d headers accepted in %0d cycles with %0d route table writes and %0d bitmap accesses, latency %0d",
+               sum_accepted() - first_accepted, cycle - first_cycle, writes, 4 * writes, baseline);
       drain(3000);
     endtask
 
@@ -1629,6 +1911,8 @@ package paddlefish_bench;
       logic [63:0] entry;
       write_t writes[$];
       write_t one;
+      int probe_sets [$];
+      bit probed [256];
       power_on();
       load_scene(12, 1'b0);
       start_feeding(3);
@@ -1659,11 +1943,35 @@ package paddlefish_bench;
       end
       drain(3000);
 
-      // Lane 0 gets every session valid, with one TEID in all ways of a set so that its first word is
-      // staged once, and the other lanes their two end sets.
+      // Lane 0 gets every session valid. Its probed sets hold one TEID of their own in all ways and the other
+      // sets share one TEID, so that a first word is staged once for many entries. The other lanes get their
+      // two end sets, and every probed set is looked up after the reset.
+      for (int set = 0; set < 256; set++) begin
+        probed[set] = 1'b0;
+      end
+      for (int k = 0; k < 32; k++) begin
+        probe_sets.push_back(8 * k + k % 8);
+        probed[8 * k + k % 8] = 1'b1;
+      end
+      teid = random.next();
+      for (int set = 0; set < 256; set++) begin
+        if (!probed[set]) begin
+          for (int way = 0; way < SESSION_WAYS; way++) begin
+            entry = scene.session_entry(teid, 0, 3);
+            if (writes.size() == 0) begin
+              one.address = scene.session_address(0, way, set);
+              one.data = entry[31:0];
+              writes.push_back(one);
+            end
+            one.address = scene.session_address(0, way, set) + 32'd4;
+            one.data = entry[63:32];
+            writes.push_back(one);
+          end
+        end
+      end
       for (int i = 0; i < LANES; i++) begin
         for (int set = 0; set < 256; set++) begin
-          if (i == 0 || set < 2 || set > 253) begin
+          if (i == 0 ? probed[set] : (set < 2 || set > 253)) begin
             teid = window_builder::teid_in_set(random.next(), 8'(set));
             for (int way = 0; way < SESSION_WAYS; way++) begin
               if (i != 0) begin
@@ -1691,8 +1999,8 @@ package paddlefish_bench;
       for (int i = 0; i < LANES; i++) begin
         push_window(i, window_builder::build_window(window_builder::plain_packet(teid_lane[i]), random));
       end
-      for (int set = 0; set < 256; set += 51) begin
-        entry = model.session[0][set % SESSION_WAYS][set];
+      foreach (probe_sets[k]) begin
+        entry = model.session[0][k % SESSION_WAYS][probe_sets[k]];
         push_window(0, window_builder::build_window(window_builder::plain_packet(entry[31:0]), random));
       end
       ahb_write(scene.session_address(2, 1, 3), random.next() | 32'h8000_0000);
@@ -2025,6 +2333,8 @@ package paddlefish_bench;
         seen_result[i] = '0;
         present_cycle[i] = 0;
         delivered[i] = 0;
+        last_latency[i] = 0;
+        last_complete[i] = 0;
         ready_since_release[i] = 1'b0;
         ports.in_valid[i] = 1'b0;
         ports.in_first[i] = 1'b0;
