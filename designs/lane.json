@@ -60,7 +60,15 @@
     "inc": [],
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=tables",
+      "+test=exceptions",
+      "+test=backtoback",
+      "+test=routeslots",
+      "+test=corereset",
+      "+test=bridgereset",
+      "+test=resetrandom"
     ]
   },
   "spec": "doc/spec.rst",

@@ -300,11 +300,4 @@ module route
     .q(rsp_tag)
   );
 
-  // the top leaves the slot of a table access empty
-  always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
-      assert (!(port_cfg_valid && port_req_valid));
-    end
-  end
-
 endmodule

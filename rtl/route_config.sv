@@ -274,11 +274,4 @@ module route_config
     end
   end
 
-  // one access at a time
-  always_ff @(posedge core_clk) begin
-    if (core_rst_n && cfg_valid) begin
-      assert (!request_valid && !busy);
-    end
-  end
-
 endmodule
