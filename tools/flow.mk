@@ -11,21 +11,29 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 rtl_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
 HARD_BLOCKS_paddlefish = lane route
 
+# the tree builder spends skew on timing unless it is bounded: 25 ps keeps a partition's registers at the ports within 30 ps
+# of the mean, and the top takes 60 ps of the 100 ps allowed across both levels
+CTS_ARGS_lane = -max_skew 25
+CTS_ARGS_route = -max_skew 25
+CTS_ARGS_paddlefish = -max_skew 60 -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
 results = build/$(1)/results/asap7/$(1)/base
 .SECONDEXPANSION:
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
-	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" CTS_ARGS="$(CTS_ARGS_$(1))" \
 	-o $(CURDIR)/$(call results,$(1))/1_2_yosys.v -o $(CURDIR)/$(call results,$(1))/1_2_yosys.sdc
 
 # a stage whose hooks changed is removed, so that it is redone with all that follows
 redo = odb=$(call results,$(1))/$(2).odb; \
 	if [ -f $$odb ] && [ -n "$$(find $(3) -newer $$odb)" ]; then echo "redo $(2)"; rm -f $$odb; fi
-redo_stale = $(call redo,$(1),2_1_floorplan,flow/common.mk flow/$(1)/config.mk flow/pins.tcl flow/scan_swap.tcl); \
+redo_stale = $(call redo,$(1),2_1_floorplan,flow/common.mk flow/$(1)/config.mk flow/pins.tcl flow/scan_swap.tcl \
+	  $(foreach block,$(HARD_BLOCKS_$(1)),build/$(block)/views/$(block).lef build/$(block)/views/$(block)_slow.lib)); \
 	$(call redo,$(1),2_2_floorplan_macro,flow/macros.tcl $(if $(filter paddlefish,$(1)),flow/paddlefish/row.tcl flow/paddlefish/regions.tcl)); \
 	$(call redo,$(1),2_4_floorplan_pdn,$(if $(filter paddlefish,$(1)),flow/paddlefish/pdn.tcl,flow/pdn.tcl)); \
 	$(call redo,$(1),3_3_place_gp,flow/scan_stitch.tcl); \
-	$(call redo,$(1),3_4_place_resized,flow/drop_guides.tcl flow/place_repair.tcl)
+	$(call redo,$(1),3_4_place_resized,flow/drop_guides.tcl flow/place_repair.tcl); \
+	$(call redo,$(1),4_1_cts,flow/pre_cts.tcl flow/post_cts.tcl)
 
 # a DEF beside each saved stage, for the open tools and the early sign-off run
 write_defs = for stage in $(2); do \
@@ -70,6 +78,28 @@ place-lane place-route place-paddlefish: place-%: $$(call results,$$*)/1_2_yosys
 
 place-paddlefish: abstract-lane abstract-route
 
+# clock tree, routing and the finished layout, each stage saved with a DEF and netlist beside it; the flow streams the GDS
+# anew, with a new date, on every call, so the final views are copied only when the layout changed, which keeps a sign-off
+# run's inputs still
+.PHONY: cts-lane cts-route cts-paddlefish
+cts-lane cts-route cts-paddlefish: cts-%: place-%
+	$(call redo_stale,$*)
+	$(call orfs,$*) cts
+	$(call write_defs,$*,4_cts)
+
+.PHONY: route-lane route-route route-paddlefish
+route-lane route-route route-paddlefish: route-%: cts-%
+	$(call orfs,$*) route
+	$(call write_defs,$*,5_1_grt 5_route)
+
+.PHONY: finish-lane finish-route finish-paddlefish
+finish-lane finish-route finish-paddlefish: finish-%: route-%
+	$(call orfs,$*) finish
+	[ -f build/$*/final.gds ] && cmp -s $(call results,$*)/6_final.def build/$*/final.def || \
+	  for view in def gds v; do cp $(call results,$*)/6_final.$$view build/$*/final.$$view; done
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/scripts/report_final.tcl RUN_LOG_NAME_STEM=final_timing > /dev/null
+	grep -E '^(slow|fast|typical|cell area)' build/$*/logs/asap7/$*/base/final_timing.log | tee build/$*/final_timing.txt
+
 # global placement only, as far as CI takes the main partition
 .PHONY: global-place-lane
 global-place-lane: $(call results,lane)/1_2_yosys.v
@@ -77,15 +107,20 @@ global-place-lane: $(call results,lane)/1_2_yosys.v
 	$(call orfs,lane) $(CURDIR)/$(call results,lane)/3_3_place_gp.odb
 	$(call write_defs,lane,2_floorplan 3_3_place_gp)
 
-# a partition's LEF and timing views for the top, from its placed database and an SDC without the board drivers
+# a partition's hand-off views from its finished layout: LEF, Liberty at each corner, netlist, SPEF and an SDC without the
+# board drivers, which would else count into every arc of the timing views
 .PHONY: abstract-lane abstract-route
-abstract-lane abstract-route: abstract-%: place-%
+abstract-lane abstract-route: abstract-%: finish-%
 	mkdir -p build/$*/views
-	grep -v set_driving_cell constraints/$*.sdc > build/$*/views/$*.sdc
-	for corner in slow fast typical; do \
-	  $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(CURDIR)/build/$*/views > /dev/null || exit 1; \
-	done
+	[ build/$*/views/$*.lef -nt build/$*/final.def ] && [ build/$*/views/$*.lef -nt constraints/$*.sdc ] || { \
+	  grep -v set_driving_cell constraints/$*.sdc > build/$*/views/$*.sdc && \
+	  for corner in slow fast typical; do \
+	    $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	      VIEW_CORNER=$$corner VIEW_DIR=$(CURDIR)/build/$*/views > /dev/null || exit 1; \
+	  done && \
+	  cp build/$*/final.v build/$*/views/$*.v && \
+	  cp $(call results,$*)/6_final.spef build/$*/views/$*.spef; }
+	ls build/$*/views
 
 # equivalence of the last netlist of the CI flow with the RTL, in functional mode: scan_en held at 0, scan outputs off both
 lib_dir = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -122,3 +157,7 @@ eqcheck-lane: global-place-lane
 	  "budget_wall_s: 1800" \
 	  "report_json: 'report.json'" > $(eqcheck_dir)/job.yaml
 	cd $(eqcheck_dir) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+
+# four-state simulation of a file list around the bench's top module, which exits 1 on an error
+POPPY ?= poppy
+four_state_sim = $(POPPY) sim --timescale 1ns/1ps --threads $(NUM_CORES) --seed 1 -f $(1) --top $(2)
