@@ -26,10 +26,17 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/drop_guides.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 
-# clock tree, timing repair after it against the budgets of the built tree
+# clock tree with the memory and partition clock pins kept off it, then timing repair against the budgets of the built tree
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export FLOW_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+# both partitions reach their registers at this mean insertion delay at SS (ps), that of the lane's own tree
+export PARTITION_INSERTION = 330
+export CLOCK_INSERTION_TARGET = $(PARTITION_INSERTION)
 
+# routing
 export MIN_ROUTING_LAYER = M2
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

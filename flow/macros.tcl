@@ -44,15 +44,20 @@ proc put {inst x y orientation {exact -exact}} {
   $inst setPlacementStatus FIRM
 }
 
+# memories stacked in a column stand six M4 tracks apart: their outermost pins lie 0.048 um from the edge, and the next
+# memory's obstruction would break the 0.072 um spacing to wide metal if they abutted
+set stack_gap 0.288
+
 switch $::env(DESIGN_NAME) {
   lane {
     set ways [macros_of fakeram_256x64 {u_session.*gen_way\\?\[(\d+)\\?\].*u_macro$}]
-    set column [expr {[llength $ways] * [height_of [lindex $ways 0]]}]
+    set column [expr {[llength $ways] * [height_of [lindex $ways 0]] + ([llength $ways] - 1) * $stack_gap}]
     set west [snap $core_lx 0.432 up]
     set y [snap [expr {($core_ly + $core_uy + $column) / 2}] 2.16 down]
     foreach way $ways {
       set y [expr {$y - [height_of $way]}]
       put $way $west $y MY
+      set y [expr {$y - $stack_gap}]
     }
 
     set rules [macros_of fakeram_256x128 {u_rules.*()u_macro$}]
@@ -79,8 +84,8 @@ switch $::env(DESIGN_NAME) {
       set bitmap [lindex $bitmaps $level-1]
       set child [lindex $children $level-1]
       set tier [expr {$level in {2 3} ? 1 : 2}]
-      set bitmap_y [expr {$top - $tier * [height_of $bitmap]}]
-      set child_y [expr {$top - $tier * [height_of $child]}]
+      set bitmap_y [expr {$top - $tier * [height_of $bitmap] - ($tier - 1) * $stack_gap}]
+      set child_y [expr {$top - $tier * [height_of $child] - ($tier - 1) * $stack_gap}]
       if {$level <= 2} {
         put $bitmap $west $bitmap_y MY
         put $child $west_inner $child_y R0

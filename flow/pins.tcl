@@ -33,7 +33,7 @@ proc spread {names side from to} {
   if {$count == 0} {
     return
   }
-  set step [expr {($to - $from) / $count}]
+  set step [expr {double($to - $from) / $count}]
   set layer [expr {$side in {north south} ? "M5" : "M4"}]
   set i 0
   foreach name $names {

@@ -1,7 +1,109 @@
-# port budgets now count from the mean arrival of the built tree
+set block [ord::get_db_block]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+# slow-corner arrival of the clock's rising edge at a pin, midway between early and late; empty where the pin sees it
+# inverted
+proc slow_arrival {pin} {
+  with_output_to_variable text { report_arrival -scene slow -digits 1 $pin }
+  if {![regexp {r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+    return ""
+  }
+  expr {($early + $late) / 2}
+}
+
 set ::clock_tree_built 1
-source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
+source /opt/signoff/sdc.tcl
 estimate_parasitics -placement
+set mean [mean_clock_arrival core_clk slow]
+
+# a tree short of its level's insertion target waits at its root: each partition for the shared target, so that the top
+# feeds them alike, and the top for the partitions' registers
+set target $::env(CLOCK_INSERTION_TARGET)
+set step 0
+while {$mean < $target - 8 && $step < 16} {
+  set port [$block findBTerm core_clk]
+  lassign [$port getFirstPinLocation] - x y
+  set location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 2}]]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [sta::find_net [[$port getNet] getName]] -location $location \
+    -buffer_name clock_delay_buffer_$step -net_name clock_delay_$step
+  detailed_placement
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival core_clk slow]
+  incr step
+}
+utl::info FLW 14 "$step buffers at the clock root, mean arrival at SS [format %.1f $mean] ps against $target"
+
+# nets of the register tree: reached from the clock port through the tree's buffers and inverters, not through a clock gate
+set sources {}
+set front [list [[$block findBTerm core_clk] getNet]]
+while {[llength $front]} {
+  set front [lassign $front net]
+  set driver [driver_of $net]
+  if {$driver ne ""} {
+    lassign [$driver getAvgXY] - driver_x driver_y
+    set arrival [slow_arrival [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+    if {$arrival ne ""} {
+      lappend sources [list $net $driver_x $driver_y $arrival]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      lappend front [[$inst findITerm Y] getNet]
+    }
+  }
+}
+
+# each held clock pin gets a buffer of its own beside it, fed from the tree net that brings it in step: a memory about
+# 20 ps ahead of the registers' mean at SS, which eases hold on its inputs, and a partition ahead by its own insertion;
+# a first pick counts 20 ps for the buffer and 0.2 ps a micron of wire, and two more correct that by the delay measured
+set count 0
+foreach iterm $::held_clock_pins {
+  set inst [$iterm getInst]
+  set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+  set lead [expr {[string match fakeram* [[$inst getMaster] getName]] ? 20 : $::env(PARTITION_INSERTION)}]
+  lassign [$iterm getAvgXY] - x y
+  set behind 20
+  set per_micron 0.2
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  for {set pick 0} {$pick < 3} {incr pick} {
+    set best [lindex [lsort -real -index 0 [lmap source $sources {
+      lassign $source net driver_x driver_y arrival
+      set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+      list [expr {abs($arrival + $behind + $per_micron * $distance - ($mean - $lead))}] $net $arrival $distance
+    }]] 0]
+    lassign $best - net arrival distance
+    if {$pick == 0} {
+      $iterm connect $net
+      set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pin -location $location \
+        -buffer_name held_clock_buffer_$count -net_name held_clock_$count]
+      incr count
+    } else {
+      set input [[sta::sta_to_db_inst $buffer] findITerm A]
+      $input disconnect
+      $input connect $net
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set behind [expr {[slow_arrival $pin] - $arrival - $per_micron * $distance}]
+  }
+  set offset [expr {[slow_arrival $pin] - $mean}]
+  utl::info FLW 12 "[$inst getName] clock [format %+.1f $offset] ps from the registers' mean at SS, aimed at -$lead"
+}
+
+# port budgets now count from the mean arrival of the built tree
+source $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  utl::info FLW 13 "mean clock arrival at the registers, $corner: [format %.1f [mean_clock_arrival core_clk $corner]] ps"
+}
 repair_timing_helper
 detailed_placement

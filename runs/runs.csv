@@ -6,3 +6,17 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 003,2026-12-24,lane,detailed placement,49.6,0,,,,10559,"54.1% utilization"
 003,2026-12-24,route,detailed placement,62.6,0,,,,11352,"51.0% utilization"
 003,2026-12-24,paddlefish,detailed placement,68.7,0,,,,107905,"partitions as placed views"
+004,2026-12-24,route,clock tree,12.7,0,-182.6,,,,"memory clocks on the nearest leaf net; hold repair stopped at 3,096 buffers"
+004,2026-12-24,route,clock tree,29.2,0,10.0,,,,"own buffer for each memory clock; 813 hold buffers"
+004,2026-12-24,lane,clock tree,33.4,0,10.0,,,,"own buffer for each memory clock; tree 333 to 349 ps, the shared target"
+005,2026-12-24,route,detailed route,,,,0,9,,"abutted memories and a pin outside the die"
+005,2026-12-24,lane,detailed route,,,,0,3,,"abutted session ways"
+005,2026-12-24,route,detailed route,42.2,0,8.8,0,0,2281,"memories 0.288 um apart, ports spread"
+005,2026-12-24,lane,detailed route,77.2,0,2.6,0,0,5151,"memories 0.288 um apart, ports spread"
+006,2026-12-24,route,sign-off,43.0,0,8.7,0,0,2281,"netlist unreadable: scan_en_tree buffers named as their nets"
+007,2026-12-24,paddlefish,detailed route,-106.9,-13502,-92.4,,0,5575,"partitions as sinks; registers at 558 ps, hold buffers 21.5%"
+007,2026-12-24,paddlefish,detailed route,-233.2,-47404,-59.3,,0,5666,"partition pins held and hung 330 ps ahead; registers at 620 ps"
+007,2026-12-24,paddlefish,detailed route,-169.8,-22753,-60.8,,0,5631,"top skew bound 60 ps; registers at 576 ps, hold buffers 21.8%"
+008,2026-12-24,route,sign-off,43.0,0,8.7,0,0,2281,"FAIL: bench does not build (no fakeram_256x128 model); all layout and timing checks pass"
+007,2026-12-24,paddlefish,detailed route,-157.8,-21482,-68.5,,0,5715,"strong clock cells only; registers at 554 ps (latest 573), hold buffers 22.7%"
+007,2026-12-24,paddlefish,detailed route,-147.6,-22418,-65.5,,0,5777,"fourth pass again on the final lane views; registers at 562 ps (latest 604), hold buffers 22.7%"

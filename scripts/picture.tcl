@@ -15,7 +15,9 @@ gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Blockages/*" visible false
-gui::set_display_controls "Layers/*" visible false
+if {![info exists ::env(SHOW_WIRES)]} {
+  gui::set_display_controls "Layers/*" visible false
+}
 gui::set_display_controls "Instances/Physical/*" visible false
 set die [[ord::get_db_block] getDieArea]
 set area [lmap corner [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $corner }]

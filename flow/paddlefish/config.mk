@@ -4,9 +4,10 @@ export DESIGN_NAME = paddlefish
 export DESIGN_NICKNAME = paddlefish
 export SDC_FILE = $(PROJECT_DIR)/constraints/paddlefish.sdc
 
-# partitions placed and abstracted at their own level
+# partitions routed and abstracted at their own level
 PARTITIONS = lane route
 export ADDITIONAL_LEFS += $(foreach block,$(PARTITIONS),$(PROJECT_DIR)/build/$(block)/views/$(block).lef)
+export ADDITIONAL_GDS += $(foreach block,$(PARTITIONS),$(PROJECT_DIR)/build/$(block)/final.gds)
 export SLOW_LIB_FILES += $(foreach block,$(PARTITIONS),$(PROJECT_DIR)/build/$(block)/views/$(block)_slow.lib)
 export FAST_LIB_FILES += $(foreach block,$(PARTITIONS),$(PROJECT_DIR)/build/$(block)/views/$(block)_fast.lib)
 
@@ -15,5 +16,10 @@ export DIE_AREA = 0 0 657.288 196.02
 export CORE_AREA = 1.08 1.08 656.208 194.94
 export PDN_TCL = $(FLOW_DIR)/paddlefish/pdn.tcl
 
+# the top's registers wait for the partitions' registers, whose clock pins are fed ahead of them by a trunk of
+# about 120 ps
+export CLOCK_INSERTION_TARGET = 450
+
 export MAX_ROUTING_LAYER = M7
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/paddlefish/mesh_rc.tcl
 export SCAN_CHAINS = 10:core_clk 11:fabric_clk
