@@ -20,3 +20,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 008,2026-12-24,route,sign-off,43.0,0,8.7,0,0,2281,"FAIL: bench does not build (no fakeram_256x128 model); all layout and timing checks pass"
 007,2026-12-24,paddlefish,detailed route,-157.8,-21482,-68.5,,0,5715,"strong clock cells only; registers at 554 ps (latest 573), hold buffers 22.7%"
 007,2026-12-24,paddlefish,detailed route,-147.6,-22418,-65.5,,0,5777,"fourth pass again on the final lane views; registers at 562 ps (latest 604), hold buffers 22.7%"
+009,2026-12-24,lane,sign-off,85.9,0,2.0,0,0,5152,"first run FAIL electrical: scan_out[1] unbuffered; fixed in pre_cts.tcl"
+009,2026-12-24,lane,sign-off,85.9,0,2.0,0,0,5152,"FAIL mutants 56.7% and gatesim (route.sv:306 assertion); every layout and timing check passes"
