@@ -24,7 +24,8 @@ in, and the rebuilt lane was run again whole (``--record``, 4 cores,
 Neither failure comes from the layout. The gate-level run fails in the same way
 on the synthesized netlist as on the final one, from the random and the
 all-ones start states, on an assertion in the route partition's RTL. The mutant
-score belongs to the bench.
+score belongs to the bench. The assertion and the bench have changed since,
+and the lane has not been run again.
 
 ====================================== ======================= =====================
 Figure                                 Flow (report_final)     Sign-off

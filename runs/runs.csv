@@ -23,3 +23,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 009,2026-12-24,lane,sign-off,85.9,0,2.0,0,0,5152,"first run FAIL electrical: scan_out[1] unbuffered; fixed in pre_cts.tcl"
 009,2026-12-24,lane,sign-off,85.9,0,2.0,0,0,5152,"FAIL mutants 56.7% and gatesim (route.sv:306 assertion); every layout and timing check passes"
 010,2026-12-24,all,own checks,-67.6,,-114.6,,,,"flat timing on routed partitions and the run-007 top; insertion 613.9 ps, skew 130.8 ps"
+011,2026-12-24,paddlefish,sign-off,-80.1,,-64.7,,,5777,"FAIL slack, electrical (partition clock feed slew), grid, ir, crossings, structure"
