@@ -125,3 +125,77 @@ in :doc:`spec`, and the test or run that covers it. Bench runs are named by thei
      - Hold signed off with 5% OCV at SS and FF; boundary registers within about
        30 ps of each other; the hold-buffer share counted against the 10% cap.
      - flat FF timing with derates after hold repair, hold-buffer share reported
+
+A second reading of the plan against the requirements worked five more cases
+through it, without running anything. Each was then run on the design as it
+stood. The bench prints a line for each, starting with ``CASE1`` to ``CASE5``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Outcome
+     - Fix
+     - Covered by
+   * - DR-14
+     - A VRF in use could not change its root node. The child base in the VRF
+       entry and the level-1 bitmap of node ``v`` are separate accesses, and
+       either order pairs an old base with a new bitmap or the reverse for the
+       lookups between them, so a packet to a prefix that never changed reads
+       another prefix's child.
+     - fixed
+     - A root entry of nine words: the level-1 bitmap of node ``v`` staged in
+       words 0 to 7 and the VRF entry as word 8, whose write enters both
+       memories in one table slot. Both are read in the same cycle, so latency
+       does not change.
+     - bench ``routeslots``, ``CASE1``: a new prefix added under traffic to
+       two others in the same root node, every header checked against the
+       tables as before or after the slot; ERROR for a root read and for words
+       9 to 15
+   * - DR-15
+     - A header paused between beats 1 and 2 while software moved its session
+       to another rule list and gave the freed list to another session could
+       be matched against that session's rules, if the rule reads waited for
+       the last beat.
+     - already handled
+     - The session way and the four rules of its list are read in the cycles
+       after beat 1, with no table access between them, and held until the
+       header is complete; stated in the specification's ordering section.
+     - bench ``routeslots``, ``CASE2``: a 2 us pause with the session and both
+       lists rewritten in it; the header shows its session's old rules
+   * - DR-16
+     - Holding ``ahb_hreadyout`` low while the core is in reset cannot refuse
+       an address phase that another slave's ready completes: the write would
+       be lost and later answered OKAY, and a long reset would stall the bus.
+     - already handled
+     - The slave keeps ``ahb_hreadyout`` high with no data phase of its own
+       open, takes every address phase, and ends an access that needs the core
+       with ERROR: after one wait state in reset, 7 to 9 while the tables
+       clear.
+     - bench ``corereset``, ``CASE3``: accesses through a 2,000-cycle core reset
+       and the clear after it, with ``ahb_hready`` from another slave's data
+       phase; a monitor in every run that ``ahb_hreadyout`` is never low
+       without a data phase of this slave
+   * - DR-17
+     - A child entry without a way to say that no next level exists would
+       send a lookup on from a leaf to node 0 of the next level, which holds
+       another prefix.
+     - already handled
+     - The child entry has ``node_valid`` (bit 33); a clear bit ends the
+       lookup at that level.
+     - bench ``routeslots``, ``CASE4``: a level-1 leaf with node and base 0
+       beside a level-2 prefix in node 0
+   * - DR-18
+     - If either side of a partition boundary acted on a registered copy of
+       the other's ready, beats launched in the cycles before it could react
+       would be lost or sent twice.
+     - already handled
+     - Both sides act on the other's flop output in the same cycle, so a beat
+       crosses only at an edge with valid and ready both high; stated in the
+       specification's partition interfaces.
+     - bench assertions in every run on the chip's ingress and egress
+       handshakes; ``backtoback``, ``CASE5``: full rate with rule-store holds
+       and random egress stalls, headers in and results out counted per lane.
+       The partitions' own boundaries are seen only through the chip's ports.

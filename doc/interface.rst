@@ -75,7 +75,7 @@ taken before the reset appears after it.
 
 Latency, from the edge at which the ingress port takes beat 3 to the edge after
 which ``out<i>_valid`` presents that header, is at most 48 cycles with egress
-ready and no other traffic (39 by the plan).
+ready and no other traffic (40 by the schedule of :doc:`spec`).
 
 AHB-Lite slave
 --------------
@@ -155,7 +155,14 @@ Table                  Byte offset                                  Words
 VRF v                  0x0000 + 4 v (v < 64)                        1
 bitmap, level L, n     0x4000 + 0x800 (L-1) + 32 n (n < 64)         8
 child, level L, e      0x8000 + 0x800 (L-1) + 8 e (e < 256)         2
+root, VRF v            0xC000 + 64 v (v < 64), written only         9
 =====================  ===========================================  ==========
+
+A root entry joins the level-1 bitmap of node ``v`` (words 0 to 7) and the VRF
+entry ``v`` (word 8), so that the root node of a VRF in use can change in one
+step: its last word writes both tables in one route table slot. The two are read
+back through the VRF and bitmap tables. A read of a root word, and a write of
+words 9 to 15, gets ERROR.
 
 Word ``k`` of an entry holds entry bits ``32k+31`` to ``32k``. Bits 31:28 of a VRF
 word are not stored and read as 0.
@@ -227,11 +234,27 @@ Rule list changed while a header reads it   Each rule is seen whole, but a heade
                                             see old and new rules of one list.
                                             Software writes a session's rules before
                                             the session entry that points to them.
+Session or rules rewritten while a header   The header reads its session entry as
+waits between its beats                     soon as beat 1 is taken, and its rules
+                                            in the four cycles after that with
+                                            no access between them. It keeps what it
+                                            read, whatever is written before its
+                                            beats 2 and 3 arrive, so it sees the old
+                                            or the new rules of its own session,
+                                            never those of the session that a freed
+                                            list was given to. Table accesses are
+                                            never held for a header's later beats.
 Two ways hold one TEID                      The lowest way number wins.
 Route write in flight                       Every lookup sees all route tables as
                                             before or as after the write, by its slot.
                                             Software writes children before the parent
                                             that points to them, and a VRF entry last.
+Root node of a VRF in use changed           Software writes the new children, then the
+                                            root entry, whose VRF entry (child base)
+                                            and level-1 bitmap enter in one slot; a
+                                            lookup sees both old or both new. Writing
+                                            the bitmap and the VRF entry apart can
+                                            pair an old base with a new bitmap.
 Two partitions' staging registers           Independent: each partition has its own.
 Read-holding register after another read    Word-0 reads replace it; the other words
                                             always come from the latest.
@@ -240,6 +263,11 @@ Core reset during a table write             ERROR; the entry holds the whole old
                                             clear where it is a session or VRF entry.
 Fabric reset during a table write           ERROR; the entry holds the whole old or the
                                             whole new value.
-AHB access while the core clears            ERROR, nothing written.
+AHB access while the core is in reset or    ERROR, nothing written. The slave keeps
+clears                                      ``ahb_hreadyout`` high while no data phase
+                                            of its own is open, takes the address
+                                            phase, and ends the data phase with ERROR
+                                            after one wait state in reset and 7 to 9
+                                            while the core clears.
 Ingress beat while the lane clears          not taken (``in<i>_ready`` low).
 ==========================================  ==========================================

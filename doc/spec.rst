@@ -292,6 +292,15 @@ keep a lane's later headers one cycle late while its requests wait three cycles
 at the arbiter. A truncated header cancels its own session
 lookup.
 
+The session lookup starts when beat 1 is taken, whatever the gap to beats 2 and
+3. The ways are read at once, and rules 0 to 3 of the list that the hit names are
+read in the four cycles after the way compare, through a rule-store port that
+takes no table access while they run. The rule registers hold them until the
+header is complete. A header that waits between its beats therefore matches
+against the rules that its session named when beat 1 was taken, old or new,
+however software rewrites a freed list meanwhile, and table accesses never wait
+for a header's later beats.
+
 Latency schedule
 ----------------
 
@@ -307,22 +316,26 @@ beat 3 in the lane input register                               1
 session read, way compare, rule 0 address                       2
 rules 0 to 3 read and registered                                4 to 7
 match, precedence select, lane request register                 8
-top arbiter register                                            9
-route port register                                             10
-VRF and level-1 bitmap addresses                                11
-four levels at six cycles, result select, route output register 35
-top steering register                                           36
-lane response register                                          37
-result with the header read ahead, lane egress register         38
-top egress port register                                        39
+top request register                                            9
+top arbiter register                                            10
+route port register                                             11
+VRF and level-1 bitmap addresses                                12
+four levels at six cycles, result select, route output register 36
+top steering register                                           37
+lane response register                                          38
+result with the header read ahead, lane egress register         39
+top egress port register                                        40
 ==============================================================  =======
 
 The extension walk and the inner field extraction run on the second header
-register while the rules are read and deliver the inner fields by cycle 6. The
-route partition takes its inputs straight into a port register, one cycle more
-than the plan's schedule, because no logic may sit between a partition edge and
-its first flop. The margin of 9 cycles covers a third population count cycle and
-the queue delay that a route table access adds at full load.
+register while the rules are read and deliver the inner fields by cycle 6. Two
+registers were added to the plan's schedule. The route partition takes its
+inputs straight into a port register, because no logic may sit between a
+partition edge and its first flop. The top takes each lane's request into a
+register before the round robin and the grant's select, because that logic
+takes about 540 ps at SS after a wire of about 300 um from the farthest lane
+(the top's first routed pass). The margin of 8 cycles covers a third population
+count cycle and the queue delay that a route table access adds at full load.
 
 Route partition
 ---------------
@@ -341,7 +354,11 @@ Route table accesses
 ~~~~~~~~~~~~~~~~~~~~
 
 The top's arbiter leaves one request slot empty for each route table access,
-and the access rides that slot with its table address. A write reaches each
+and the access rides that slot with its table address. A root entry's last word
+writes the VRF entry and the level-1 bitmap of the same node in one slot, since
+both are read in the same cycle, so that software can change the root node of a
+VRF in use: the child base and the bitmap whose set bits count from it must
+change together. A write reaches each
 memory at the stage at which lookups read it, so a lookup sees every route
 table wholly as it was before or wholly as it is after the write, as its slot is
 before or after the write's slot. At full load the top makes up each taken slot
@@ -361,8 +378,9 @@ Top level
 
 Each ingress and egress port has a port register and one skid register, so a
 beat a cycle passes with every ready registered. Each lane has a request queue
-of 8 entries in the top, matching its 8 credits, with a bypass that puts a lone
-request into the arbiter register in the next cycle. The arbiter grants one
+of 8 entries in the top, matching its 8 credits, behind a request register, with
+a bypass that puts a lone request from that register into the arbiter register
+in the next cycle. The arbiter grants one
 request a cycle, round-robin over the lanes with a waiting request. A credit is
 returned in the cycle in which the lane's entry is granted. Route responses are
 steered to the lane that tag bits 7:6 name through one register. One set of
@@ -380,12 +398,21 @@ Partition interfaces
 
 Every signal that crosses a partition boundary is launched by a flop, and no
 combinational path crosses a level. The partitions take every input straight
-into a flop. The top captures three lane outputs through one level of enable or
-select logic: ``in_ready`` and ``out_valid`` into the load enables of its port
-registers, and ``rreq_valid`` into the arbiter's bypass. The lane takes
+into a flop. The top captures two lane outputs through one level of enable
+logic: ``in_ready`` and ``out_valid`` into the load enables of its port
+registers. It takes the route requests into a register before its arbiter. The lane takes
 ``out_ready`` through one gate into its ``out_valid`` flop, to hold a beat until
 it is taken. Registering these first would add a cycle to the ready loops and
 to the schedule.
+
+A beat, a request or a response crosses a boundary at an edge at which its valid
+and the receiver's ready are both high, as at the chip's ports; the credit
+interface of route requests has no ready. Valid and ready are flop outputs, and
+each side acts on the other's in the same cycle: the top loads its ingress port
+register from lane ``in_ready`` and the lane its ``out_valid`` flop from
+``out_ready``. No side acts on a registered copy of the other's ready: a beat
+that meets ready low stays in the sender's register until it is taken, and no
+receiver keeps room for beats sent before the sender could stop.
 
 Lane ports
 ~~~~~~~~~~
@@ -534,8 +561,10 @@ The outline is about three times as wide as it is tall. From west to east it
 holds lane 0, lane 1, the route partition, lane 2 and lane 3 in a row, with
 channels of at most 12 um between them. A strip along the north edge holds the
 ingress port registers, and a strip along the south edge holds the egress port
-registers, the arbiter and the steering. The AHB slave, the bridge, the control
-decode and the reset synchronizers sit at the west end. Ingress pins are on the
+registers, the arbiter and the steering. The control decode with its
+configuration registers sits in the north strip above the route, midway to every
+partition. The AHB slave, the bridge and the reset synchronizers sit at the west
+end. Ingress pins are on the
 north edge in lane order, egress pins on the south edge, the AHB-Lite port and
 the fabric clock on the west edge, ``core_clk`` and ``core_rst_n`` at the centre
 of the south edge, and the scan ports on the east edge.

@@ -32,6 +32,8 @@ module route_config
 );
 
   localparam logic [4:0] LAST_AGE = 5'd24;
+  // root entries, the route's fourth table
+  localparam logic [1:0] ROUTE_TABLE_ROOT = 2'd3;
 
   logic [VRF_BITS-1:0] clear_index;
 
@@ -39,6 +41,8 @@ module route_config
   logic port_vrf;
   logic port_root_map;
   logic port_entry_word;
+  logic port_root;
+  logic root_pending;
 
   logic request_valid;
   logic request_write;
@@ -48,8 +52,8 @@ module route_config
 
   logic [1:0] request_table;
   logic request_mapped;
-  logic [2:0] position;
-  logic [2:0] last_position;
+  logic [3:0] position;
+  logic [3:0] last_position;
   logic accepted;
   logic table_access;
   logic stage_write;
@@ -68,7 +72,7 @@ module route_config
   logic holding_clk;
   logic [255:0] holding_source;
   logic [255:0] holding;
-  logic [6:0][31:0] staging;
+  logic [7:0][31:0] staging;
 
   // vrf clear after reset
   always_ff @(posedge core_clk) begin
@@ -87,13 +91,25 @@ module route_config
   assign port_vrf = cfg_addr[13:12] == ROUTE_TABLE_VRF && cfg_addr[11:6] == '0;
   assign port_root_map = cfg_addr[13:12] == ROUTE_TABLE_BITMAP && cfg_addr[11:9] == 3'd0;
   assign port_entry_word = cfg_write ? cfg_addr[2:0] == 3'd7 : cfg_addr[2:0] == 3'd0;
+  // the last word of a root entry writes the VRF entry and its level-1 bitmap in the same slot
+  assign port_root = cfg_write && cfg_addr[13:12] == ROUTE_TABLE_ROOT && cfg_addr[11:10] == 2'd0
+                     && cfg_addr[3:0] == 4'd8;
 
-  assign vrf_access = clearing | (port_open & port_vrf);
-  assign vrf_write = clearing | (port_open & port_vrf & cfg_write);
-  assign vrf_index = clearing ? clear_index : cfg_addr[VRF_BITS-1:0];
-  assign map_access[0] = port_open & port_root_map & port_entry_word;
+  assign vrf_access = clearing | (port_open & (port_vrf | port_root));
+  assign vrf_write = clearing | (port_open & ((port_vrf & cfg_write) | port_root));
+  assign vrf_index = clearing ? clear_index : port_root ? cfg_addr[4 +: VRF_BITS] : cfg_addr[VRF_BITS-1:0];
+  assign map_access[0] = port_open & ((port_root_map & port_entry_word) | port_root);
   assign map_write[0] = map_access[0] & cfg_write;
-  assign root_node = cfg_addr[3 +: VRF_BITS];
+  assign root_node = port_root ? cfg_addr[4 +: VRF_BITS] : cfg_addr[3 +: VRF_BITS];
+
+  // the bitmap of a root entry is all staged, its last word being the VRF entry
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      root_pending <= 1'b0;
+    end else begin
+      root_pending <= port_open & port_root;
+    end
+  end
 
   // request register
   always_ff @(posedge core_clk) begin
@@ -132,16 +148,19 @@ module route_config
       end
       ROUTE_TABLE_BITMAP: begin
         request_mapped = ~request_addr[11];
-        position = request_addr[2:0];
-        last_position = 3'd7;
+        position = {1'b0, request_addr[2:0]};
+        last_position = 4'd7;
       end
       ROUTE_TABLE_CHILD: begin
         request_mapped = ~request_addr[11];
-        position = {2'b00, request_addr[0]};
-        last_position = 3'd1;
+        position = {3'b000, request_addr[0]};
+        last_position = 4'd1;
       end
       default: begin
-        request_mapped = 1'b0;
+        // root entries are written only, and read back through the VRF and bitmap tables
+        request_mapped = request_write && request_addr[11:10] == 2'd0 && request_addr[3:0] <= 4'd8;
+        position = request_addr[3:0];
+        last_position = 4'd8;
       end
     endcase
   end
@@ -195,15 +214,15 @@ module route_config
   // staging register
   assign vrf_wdata = last_word[27:0];
   assign child_wdata = {last_word, staging[0]};
-  assign map_wdata = {last_word, staging};
+  assign map_wdata = root_pending ? staging : {last_word, staging[6:0]};
 
-  for (genvar word = 0; word < 7; word++) begin : g_staging
+  for (genvar word = 0; word < 8; word++) begin : g_staging
     logic staging_clk;
     logic [31:0] staged;
 
     clock_gate u_staging_gate (
       .clk(core_clk),
-      .enable(stage_write && position == 3'(word)),
+      .enable(stage_write && position == 4'(word)),
       .scan_en(scan_en),
       .test_mode(test_mode),
       .gated_clk(staging_clk)
@@ -266,7 +285,7 @@ module route_config
 
   always_ff @(posedge core_clk) begin
     if (holding_read) begin
-      cfg_rdata <= holding[32 * position +: 32];
+      cfg_rdata <= holding[32 * position[2:0] +: 32];
     end else if (finish && !op_write) begin
       cfg_rdata <= holding[31:0];
     end else begin

@@ -38,12 +38,37 @@ module top_arbiter
   logic [LANES-1:0] second_pass;
   logic [LANES-1:0] makeup_lane;
 
-  // request queues
-  // A request goes straight to the arbiter register when its queue is empty
-  // and its lane wins, so an uncontended request spends one cycle in the top.
+  // request registers and queues
+  // Each lane's request is taken into a flop at the top's edge, since the
+  // round robin and the select behind it are too deep for a path from a lane
+  // 300 um away. A request goes from there straight to the arbiter register
+  // when its queue is empty and its lane wins, so an uncontended request
+  // spends two cycles in the top.
   for (genvar i = 0; i < LANES; i++) begin : g_lane
-    assign arrival[i] = rreq_valid[i] & lane_cleared[i];
-    assign incoming[i] = {rreq_vrf[i], rreq_addr[i], rreq_slot[i]};
+    logic request_clk;
+    logic [REQUEST_BITS-1:0] taken;
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        arrival[i] <= 1'b0;
+      end else begin
+        arrival[i] <= rreq_valid[i] & lane_cleared[i];
+      end
+    end
+
+    clock_gate u_request_gate (
+      .clk(core_clk),
+      .enable(rreq_valid[i]),
+      .scan_en(scan_en),
+      .test_mode(test_mode),
+      .gated_clk(request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+      taken <= {rreq_vrf[i], rreq_addr[i], rreq_slot[i]};
+    end
+
+    assign incoming[i] = taken;
     assign waiting[i] = arrival[i] | !queue_empty[i];
     assign push[i] = arrival[i] & !(grant[i] & queue_empty[i]);
     assign pop[i] = grant[i] & !queue_empty[i];

@@ -27,7 +27,8 @@ package paddlefish_model;
     PLACE_RULE,
     PLACE_VRF,
     PLACE_BITMAP,
-    PLACE_CHILD
+    PLACE_CHILD,
+    PLACE_ROOT
   } place_e;
 
   // where an AHB address lands; way is the session way or the trie level (0 to 3)
@@ -239,13 +240,18 @@ package paddlefish_model;
           where.index = ((offset - 'h8000) % 'h800) / 8;
           where.word = (offset / 4) % 2;
           where.words = 2;
+        end else if (offset >= 'hc000 && offset < 'hd000) begin
+          where.place = PLACE_ROOT;
+          where.index = (offset - 'hc000) / 64;
+          where.word = (offset / 4) % 16;
+          where.words = 9;
         end
       end
       return where;
     endfunction
 
     function bit is_table(input location_t where);
-      return where.place inside {PLACE_SESSION, PLACE_RULE, PLACE_VRF, PLACE_BITMAP, PLACE_CHILD};
+      return where.place inside {PLACE_SESSION, PLACE_RULE, PLACE_VRF, PLACE_BITMAP, PLACE_CHILD, PLACE_ROOT};
     endfunction
 
     // table entries as 256-bit values, zero above the entry width
@@ -347,6 +353,23 @@ package paddlefish_model;
         return 1'b0;
       end
       p = where.partition;
+
+      // a root entry is written only, its words 0 to 7 staged like any wide entry
+      if (where.place == PLACE_ROOT) begin
+        if (!write || where.word >= where.words) begin
+          return 1'b1;
+        end
+        if (where.word == where.words - 1) begin
+          for (int k = 0; k < 8; k++) begin
+            bitmap[0][where.index][32 * k +: 32] = staging[p][k];
+            bitmap_known[0][where.index][32 * k +: 32] = staging_known[p][k] ? 32'hffff_ffff : 32'h0;
+          end
+          vrf[where.index] = write_data[27:0];
+          vrf_known[where.index] = '1;
+          return 1'b0;
+        end
+      end
+
       if (write) begin
         if (where.word != where.words - 1) begin
           staging[p][where.word] = write_data;

@@ -34,6 +34,10 @@ interface paddlefish_ports;
   logic [SCAN_CHAINS-1:0] scan_in;
   logic [SCAN_CHAINS-1:0] scan_out;
 
+  // HREADY from another slave's data phase, when foreign_bus is set
+  logic foreign_bus;
+  logic foreign_ready;
+
   // clock settings and the input copy event
   real core_period;
   real fabric_period;
@@ -70,6 +74,8 @@ package paddlefish_bench;
     longint complete_cycle;
     longint number;
     int route_end;
+    bit either;
+    egress_t alternate;
   } pending_t;
 
   class upf_bench;
@@ -131,6 +137,30 @@ package paddlefish_bench;
     longint route_hit_seen;
     longint way_seen [8];
     longint route_end_seen [6];
+    logic [63:0] last_result [LANES];
+    logic [255:0] last_data [LANES];
+
+    // A write whose effect on headers in flight is free leaves each of them with two outcomes, from the
+    // tables before and after it.
+    upf_model model_before;
+    upf_model model_after;
+    bit window_open;
+    bit window_lane [LANES];
+    bit took_after [LANES];
+    longint either_before;
+    longint either_after;
+    bit fixed_next [LANES];
+    egress_t fixed_expected [LANES];
+
+    // case 1 tally by destination
+    bit root_watch;
+    logic [17:0] root_hops [4];
+    longint root_counts [3][2];
+
+    // AHB ready as a slave of a shared bus
+    int low_run_bound;
+    int low_run_max;
+    longint idle_low_count;
 
     // resets as the two clock domains see them
 
@@ -204,6 +234,18 @@ package paddlefish_bench;
         fail($sformatf("bench fault: lane %0d header %0d depends on %s, which was never written whole",
                        lane, accepted[lane], model.unknown_place));
       end
+      if (fixed_next[lane]) begin
+        item.expected = fixed_expected[lane];
+        fixed_next[lane] = 1'b0;
+      end
+      item.either = 1'b0;
+      item.alternate = item.expected;
+      if (window_open || window_lane[lane]) begin
+        item.expected = model_before.evaluate(lane, header);
+        item.alternate = model_after.evaluate(lane, header);
+        item.either = 1'b1;
+        window_lane[lane] = 1'b0;
+      end
       item.header = header;
       item.complete_cycle = header.truncated ? -1 : cycle;
       item.number = accepted[lane];
@@ -226,6 +268,37 @@ package paddlefish_bench;
       end
     endfunction
 
+    // Headers to 10/8 and 20/8 keep their hops through the root change, and 15/8 moves from the default to
+    // its new child.
+    function automatic void root_tally(input int lane, input longint number, input logic [1023:0] window,
+                                       input logic [63:0] expected);
+      logic [7:0] first;
+      logic [17:0] hop;
+      int kind;
+      if (expected[RES_EXCEPTION_LSB +: 4] != EXC_NONE || expected[RES_VRF_LSB +: 6] != 6'd5) begin
+        return;
+      end
+      first = window_byte(window, int'(expected[RES_OFFSET_LSB +: 7]) + 16);
+      hop = seen_result[lane][RES_NEXTHOP_LSB +: NEXTHOP_BITS];
+      kind = (first == 8'd10) ? 0 : (first == 8'd20) ? 1 : (first == 8'd15) ? 2 : 3;
+      if (kind == 3 || !seen_result[lane][RES_ROUTE_HIT]) begin
+        fail($sformatf("CASE1 lane %0d header %0d to %0d.x: no hop of the case (hit %0d, hop %05h)", lane, number,
+                       first, seen_result[lane][RES_ROUTE_HIT], hop));
+      end else if (kind < 2) begin
+        root_counts[kind][int'(hop != root_hops[kind])]++;
+        if (hop != root_hops[kind]) begin
+          fail($sformatf("CASE1 lane %0d header %0d to %0d.x got hop %05h, expected %s %05h", lane, number, first,
+                         hop, kind == 0 ? "A" : "B", root_hops[kind]));
+        end
+      end else if (hop == root_hops[3]) begin
+        root_counts[2][0]++;
+      end else if (hop == root_hops[2]) begin
+        root_counts[2][1]++;
+      end else begin
+        fail($sformatf("CASE1 lane %0d header %0d to 15.x got hop %05h, neither default D nor C", lane, number, hop));
+      end
+    endfunction
+
     function automatic void take_egress(input int lane);
       pending_t item;
       int latency;
@@ -239,6 +312,27 @@ package paddlefish_bench;
         return;
       end
       item = pending[lane].pop_front();
+      last_result[lane] = seen_result[lane];
+      last_data[lane] = seen_data[lane];
+      if (item.either && (item.alternate.result !== item.expected.result || item.alternate.data !== item.expected.data)) begin
+        if (seen_result[lane] === item.alternate.result && seen_data[lane] === item.alternate.data) begin
+          item.expected = item.alternate;
+          took_after[lane] = 1'b1;
+          either_after++;
+        end else if (seen_result[lane] === item.expected.result && seen_data[lane] === item.expected.data) begin
+          either_before++;
+          if (took_after[lane]) begin
+            fail($sformatf("lane %0d header %0d saw the tables as before a write that an earlier header saw done",
+                           lane, item.number));
+          end
+        end else begin
+          fail($sformatf("lane %0d header %0d matches neither outcome of a write in flight\n  after    %s",
+                         lane, item.number, describe(item.alternate.result)));
+        end
+      end
+      if (root_watch) begin
+        root_tally(lane, item.number, item.header.window, item.expected.result);
+      end
       model.count_egress(lane, item.expected.result);
       if (seen_result[lane] !== item.expected.result || seen_data[lane] !== item.expected.data) begin
         fail($sformatf("lane %0d header %0d: result or data differs\n  expected %s\n  seen     %s\n  expected data %064h\n  seen data     %064h\n  window %0256h",
@@ -1799,6 +1893,8 @@ package paddlefish_bench;
       drain(4000);
       full_buffers();
       check_counters();
+      handshake_stress();
+      check_counters();
     endtask
 
     // Egress is held while every lane fills its header buffer, so that the responses of all 64 slots wait
@@ -1844,6 +1940,612 @@ package paddlefish_bench;
       end
     endtask
 
+    // directed cases
+
+    function automatic logic [31:0] root_address(input int v);
+      return 32'h0005_c000 + 32'd64 * v;
+    endfunction
+
+    function automatic logic [63:0] leaf_child(input logic [17:0] hop);
+      logic [63:0] entry;
+      entry = '0;
+      entry[CHILD_NEXTHOP_VALID] = 1'b1;
+      entry[CHILD_NEXTHOP_LSB +: NEXTHOP_BITS] = hop;
+      return entry;
+    endfunction
+
+    function automatic logic [27:0] vrf_root(input int base, input bit default_valid, input logic [17:0] hop);
+      logic [27:0] entry;
+      entry = '0;
+      entry[VRF_VALID] = 1'b1;
+      entry[VRF_DEFAULT_VALID] = default_valid;
+      entry[VRF_NEXTHOP_LSB +: NEXTHOP_BITS] = hop;
+      entry[VRF_BASE_LSB +: 8] = 8'(base);
+      return entry;
+    endfunction
+
+    function automatic logic [1023:0] header_to(input logic [31:0] teid, input logic [31:0] destination);
+      packet_t packet;
+      packet = window_builder::plain_packet(teid);
+      packet.destination = destination;
+      packet.length_margin = int'(random.below(200));
+      return window_builder::build_window(packet, random);
+    endfunction
+
+    // A write whose slot is free against the headers in flight. Each header pending at its address phase, or
+    // open when it is answered, may show the tables before or after it; within a lane the order holds.
+    task automatic write_either(input logic [31:0] address, input logic [31:0] data);
+      ahb_item item;
+      logic [31:0] read_data;
+      logic [31:0] read_mask;
+      model_before = new model;
+      model_after = new model;
+      void'(model_after.access(1'b1, address, 3'd2, data, read_data, read_mask));
+      for (int i = 0; i < LANES; i++) begin
+        took_after[i] = 1'b0;
+        foreach (pending[i][k]) begin
+          pending[i][k].alternate = model_after.evaluate(i, pending[i][k].header);
+          pending[i][k].either = 1'b1;
+        end
+      end
+      window_open = 1'b1;
+      item = new(1'b1, address, data);
+      ahb_transfer(item);
+      window_open = 1'b0;
+      for (int i = 0; i < LANES; i++) begin
+        window_lane[i] = framer[i].open;
+      end
+    endtask
+
+    function automatic string hop_name(input upf_model view, input logic [31:0] address);
+      bit hit;
+      logic [17:0] hop;
+      view.touched_unknown = 1'b0;
+      view.unknown_place = "";
+      view.route_lookup(6'd5, address, hit, hop);
+      if (view.touched_unknown) begin
+        return $sformatf("%s, never written", view.unknown_place);
+      end
+      if (!hit) begin
+        return "miss";
+      end
+      foreach (root_hops[k]) begin
+        if (hop == root_hops[k]) begin
+          return (k == 3) ? "default D" : (k == 2) ? "C" : (k == 1) ? "B" : "A";
+        end
+      end
+      return $sformatf("hop %05h", hop);
+    endfunction
+
+    // Lookups in VRF 5 had the new root's bitmap and base been written as two accesses, taken from the model.
+    function automatic void split_root_note(input logic [255:0] map, input logic [27:0] root);
+      upf_model bitmap_first;
+      upf_model vrf_first;
+      logic [31:0] probes [3];
+      string text [2];
+      bitmap_first = new model_before;
+      bitmap_first.bitmap[0][5] = map;
+      bitmap_first.bitmap_known[0][5] = '1;
+      vrf_first = new model_before;
+      vrf_first.vrf[5] = root;
+      vrf_first.vrf_known[5] = '1;
+      probes = '{32'h0a01_0203, 32'h0f01_0203, 32'h1401_0203};
+      foreach (text[k]) begin
+        text[k] = "";
+        foreach (probes[n]) begin
+          if (n > 0) begin
+            text[k] = {text[k], ", "};
+          end
+          text[k] = {text[k], $sformatf("%0d.x gets %s", probes[n][31:24],
+                                        hop_name(k == 0 ? bitmap_first : vrf_first, probes[n]))};
+        end
+      end
+      $display("CASE1 note, not a check: with the bitmap written before the VRF entry, between the two %s", text[0]);
+      $display("CASE1 note, not a check: with the VRF entry written before the bitmap, between the two %s", text[1]);
+    endfunction
+
+    // Case 1: VRF 5 moves from children A and B at base 0 to A, C and B at base 8 under full traffic, and
+    // case 4: a level-1 leaf whose zero node fields name a live level-2 node. Then case 2 on lane 1.
+    task automatic review_cases();
+      logic [31:0] teid [LANES];
+      logic [31:0] teid_leaf;
+      logic [255:0] map;
+      logic [27:0] root;
+      logic [63:0] entry;
+      logic [7:0] firsts [3];
+      int errors_before;
+      int way;
+      logic [31:0] probes [3];
+
+      // a session per lane on list 0, routed in VRF 5; lane 2 also VRF 6 on list 1
+      for (int i = 0; i < LANES; i++) begin
+        write_rule(i, 0, catch_all(8'd1, ACTION_FORWARD, 6'd5));
+        teid[i] = free_teid(i, way);
+        write_session(i, teid[i], way, 0, 0);
+      end
+      write_rule(2, 4, catch_all(8'd1, ACTION_FORWARD, 6'd6));
+      teid_leaf = free_teid(2, way);
+      write_session(2, teid_leaf, way, 1, 0);
+
+      // case 1 start: bits 10 and 20, children A and B at base 0, default D
+      root_hops = '{18'h0a00a, 18'h0b00b, 18'h0c00c, 18'h0d00d};
+      write_entry(scene.child_address(0, 0), {192'd0, leaf_child(root_hops[0])}, 2);
+      write_entry(scene.child_address(0, 1), {192'd0, leaf_child(root_hops[1])}, 2);
+      map = '0;
+      map[10] = 1'b1;
+      map[20] = 1'b1;
+      write_entry(scene.bitmap_address(0, 5), map, 8);
+      ahb_write(scene.vrf_address(5), {4'd0, vrf_root(0, 1'b1, root_hops[3])});
+
+      // root words are written only, and there are nine
+      access_expect(1'b0, root_address(5), 3'd2);
+      access_expect(1'b0, root_address(5) + 32'd32, 3'd2);
+      access_expect(1'b1, root_address(5) + 32'd36, 3'd2);
+      access_expect(1'b1, root_address(63) + 32'd60, 3'd2);
+      access_expect(1'b1, root_address(64), 3'd2);
+      access_expect(1'b0, root_address(64), 3'd2);
+
+      // case 4: node fields of a leaf are zero and level-2 node 0 is live, its bit 1 leading to B
+      errors_before = errors;
+      write_entry(scene.child_address(1, 0), {192'd0, leaf_child(18'h0b004)}, 2);
+      map = '0;
+      map[1] = 1'b1;
+      write_entry(scene.bitmap_address(1, 0), map, 8);
+      write_entry(scene.child_address(0, 20), {192'd0, leaf_child(18'h0a004)}, 2);
+      entry = '0;
+      entry[CHILD_NODE_VALID] = 1'b1;
+      write_entry(scene.child_address(0, 21), {192'd0, entry}, 2);
+
+      // Word 0 of the root is staged by a bitmap write to another node, since the staging register is shared.
+      map = '0;
+      map[10] = 1'b1;
+      map[11] = 1'b1;
+      ahb_write(scene.bitmap_address(3, 63), map[31:0]);
+      for (int k = 1; k < 8; k++) begin
+        ahb_write(root_address(6) + 32'd4 * k, map[32 * k +: 32]);
+      end
+      ahb_write(root_address(6) + 32'd32, {4'hf, vrf_root(20, 1'b0, 18'd0)});
+      read_checked(scene.vrf_address(6), 1);
+      read_checked(scene.bitmap_address(0, 6), 8);
+      probes = '{32'h0a01_0203, 32'h0b01_0203, 32'h0c01_0203};
+      foreach (probes[k]) begin
+        push_window(2, header_to(teid_leaf, probes[k]));
+        settle(2, 400);
+        $display("CASE4 %0d.%0d.%0d.%0d in VRF 6: hit %0d hop %05h", probes[k][31:24], probes[k][23:16],
+                 probes[k][15:8], probes[k][7:0], last_result[2][RES_ROUTE_HIT],
+                 last_result[2][RES_NEXTHOP_LSB +: NEXTHOP_BITS]);
+      end
+      if (last_result[2][RES_ROUTE_HIT]) begin
+        fail("CASE4 12.1.2.3 hit, but bit 12 of the root is clear and VRF 6 has no default");
+      end
+      $display("CASE4 leaf child entry: %s (10.1.2.3 must give A 0a004 from the level-1 leaf, 11.1.2.3 B 0b004 from level 2)",
+               errors == errors_before ? "PASS" : "FAIL");
+
+      // case 1: the new children, then the root in one write, under traffic on every lane
+      errors_before = errors;
+      firsts = '{8'd10, 8'd20, 8'd15};
+      root_watch = 1'b1;
+      for (int i = 0; i < LANES; i++) begin
+        for (int n = 0; n < 320; n++) begin
+          push_window(i, header_to(teid[i], {firsts[random.below(3)], 24'(random.next())}));
+        end
+      end
+      core_wait(200);
+      write_entry(scene.child_address(0, 8), {192'd0, leaf_child(root_hops[0])}, 2);
+      write_entry(scene.child_address(0, 9), {192'd0, leaf_child(root_hops[2])}, 2);
+      write_entry(scene.child_address(0, 10), {192'd0, leaf_child(root_hops[1])}, 2);
+      map = '0;
+      map[10] = 1'b1;
+      map[15] = 1'b1;
+      map[20] = 1'b1;
+      root = vrf_root(8, 1'b1, root_hops[3]);
+      for (int k = 0; k < 8; k++) begin
+        ahb_write(root_address(5) + 32'd4 * k, map[32 * k +: 32]);
+      end
+      write_either(root_address(5) + 32'd32, {4'd0, root});
+      for (int i = 0; i < LANES; i++) begin
+        if (source[i].size() < 80) begin
+          fail($sformatf("bench fault: lane %0d ran out of case 1 traffic before the root write ended", i));
+        end
+      end
+      for (int i = 0; i < LANES; i++) begin
+        settle(i, 3000);
+      end
+      root_watch = 1'b0;
+      read_checked(scene.vrf_address(5), 1);
+      read_checked(scene.bitmap_address(0, 5), 8);
+      if (root_counts[2][1] == 0) begin
+        fail("CASE1 no header to 15.x got C after the root write");
+      end
+      $display("CASE1 live root change: %s; 10.x A %0d (wrong %0d), 20.x B %0d (wrong %0d), 15.x default D %0d then C %0d; headers in flight took the tables before %0d, after %0d",
+               errors == errors_before ? "PASS" : "FAIL", root_counts[0][0], root_counts[0][1], root_counts[1][0],
+               root_counts[1][1], root_counts[2][0], root_counts[2][1], either_before, either_after);
+      split_root_note(map, root);
+
+      paused_header();
+    endtask
+
+    // writes of one entry, word by word, keeping the longest wait
+    task automatic timed_entry(input logic [31:0] address, input logic [255:0] entry, input int words,
+                               ref int longest);
+      ahb_batch batch;
+      ahb_item item;
+      batch = new();
+      for (int k = 0; k < words; k++) begin
+        item = new(1'b1, address + 32'd4 * k, entry[32 * k +: 32]);
+        batch.items.push_back(item);
+      end
+      ahb_submit(batch, 1'b0);
+      foreach (batch.items[k]) begin
+        if (batch.items[k].waits > longest) begin
+          longest = batch.items[k].waits;
+        end
+        if (batch.items[k].error || batch.items[k].aborted) begin
+          fail($sformatf("CASE2 write to %08h during the pause answered ERROR", batch.items[k].address));
+        end
+      end
+    endtask
+
+    // Case 2: session S on lane 1 sends beats 0 and 1 and pauses for 2,000 cycles, while software points S
+    // at list 9 and gives list 5 to session T. The header keeps the session entry and rules read after its
+    // beat 1, so it must show S's old rules.
+    task automatic paused_header();
+      logic [31:0] teid_s;
+      logic [31:0] teid_t;
+      int way_s;
+      int way_t;
+      logic [63:0] old_session;
+      logic [63:0] new_session;
+      logic [127:0] rule_t;
+      header_t header;
+      egress_t old_rules;
+      egress_t new_rules;
+      egress_t other_rules;
+      upf_model other_view;
+      longint beat1_cycle;
+      longint writes_done;
+      longint beat2_cycle;
+      int longest;
+      int errors_before;
+      int set_s;
+      string outcome;
+
+      errors_before = errors;
+      write_rule(1, 4 * 5, catch_all(8'd3, ACTION_FORWARD, 6'd5));
+      write_rule(1, 4 * 9, catch_all(8'd3, ACTION_DROP, 6'd6));
+      teid_s = free_teid(1, way_s);
+      set_s = int'(teid_hash(teid_s));
+      old_session = scene.session_entry(teid_s, 5, 0);
+      write_entry(scene.session_address(1, way_s, set_s), {192'd0, old_session}, 2);
+      teid_t = free_teid(1, way_t);
+
+      header.window = header_to(teid_s, 32'h0a01_0203);
+      header.truncated = 1'b0;
+      old_rules = model.evaluate(1, header);
+      fixed_expected[1] = old_rules;
+      fixed_next[1] = 1'b1;
+      push_beat(1, 1'b1, header.window[1023 -: 256]);
+      push_beat(1, 1'b0, header.window[767 -: 256]);
+      do begin
+        core_wait(1);
+      end while (source[1].size() != 0 || ports.in_valid[1]);
+      beat1_cycle = cycle;
+
+      longest = 0;
+      writes_done = 0;
+      fork
+        core_wait(2000);
+        begin
+          core_wait(20);
+          new_session = scene.session_entry(teid_s, 9, 0);
+          timed_entry(scene.session_address(1, way_s, set_s), {192'd0, new_session}, 2, longest);
+          for (int k = 0; k < 4; k++) begin
+            rule_t = catch_all(8'(1 + k), ACTION_EXCEPTION, 6'd7);
+            timed_entry(scene.rule_address(1, 4 * 5 + k), {128'd0, rule_t}, 4, longest);
+          end
+          timed_entry(scene.session_address(1, way_t, int'(teid_hash(teid_t))),
+                      {192'd0, scene.session_entry(teid_t, 5, 3)}, 2, longest);
+          writes_done = cycle;
+        end
+      join
+      if (writes_done == 0 || writes_done - beat1_cycle > 2000) begin
+        fail($sformatf("CASE2 the table writes of the pause ended %0d cycles after beat 1, not within the pause",
+                       writes_done - beat1_cycle));
+      end
+      if (longest > 13) begin
+        fail($sformatf("CASE2 a session or rule write took %0d wait states, more than 13", longest));
+      end
+
+      // outcomes for comparison: S's new list, and S's old list index read with T's rules
+      new_rules = model.evaluate(1, header);
+      other_view = new model;
+      other_view.session[1][way_s][set_s] = old_session;
+      other_rules = other_view.evaluate(1, header);
+
+      push_beat(1, 1'b0, header.window[511 -: 256]);
+      push_beat(1, 1'b0, header.window[255 -: 256]);
+      do begin
+        core_wait(1);
+      end while (!(taken_now[1] && beat_index[1] == 2));
+      beat2_cycle = cycle;
+      settle(1, 400);
+      if (last_result[1] == old_rules.result) begin
+        outcome = "S's old rules (list 5 as read after beat 1)";
+      end else if (last_result[1] == new_rules.result) begin
+        outcome = "S's new rules (list 9)";
+      end else if (last_result[1] == other_rules.result) begin
+        outcome = "T's rules (the rewritten list 5)";
+      end else begin
+        outcome = "none of the three";
+      end
+      if (last_result[1] != old_rules.result) begin
+        fail($sformatf("CASE2 the paused header shows %s: %s", outcome, describe(last_result[1])));
+      end
+
+      // both sessions afterwards
+      push_window(1, header_to(teid_s, 32'h0a01_0203));
+      push_window(1, header_to(teid_t, 32'h0a01_0203));
+      settle(1, 400);
+      $display("CASE2 paused header: %s; %0d cycles between beats 1 and 2, table writes done %0d cycles after beat 1 with at most %0d wait states; the result shows %s",
+               errors == errors_before ? "PASS" : "FAIL", beat2_cycle - beat1_cycle, writes_done - beat1_cycle, longest,
+               outcome);
+    endtask
+
+    // One transfer of this slave. Its address phase is taken with HREADY from another slave's data phase of
+    // foreign_waits wait states, or from this slave's own HREADYOUT when foreign_waits is negative.
+    task automatic own_transfer(input ahb_item item, input int foreign_waits);
+      bit ready_before;
+      bit response_before;
+      bit error_first;
+      logic [31:0] data_before;
+      int tries;
+      ahb_active = 1'b1;
+      if (foreign_waits >= 0) begin
+        ports.ahb_hsel = 1'b0;
+        ports.ahb_htrans = 2'b10;
+        ports.ahb_haddr = noise.next();
+        ports.ahb_hwrite = noise.chance(50);
+        ports.foreign_bus = 1'b1;
+        ports.foreign_ready = 1'b1;
+        apply();
+        fabric_tick();
+        present(item);
+        ports.foreign_ready = (foreign_waits == 0);
+        apply();
+        for (int k = 0; k < foreign_waits; k++) begin
+          fabric_tick();
+          ports.foreign_ready = (k == foreign_waits - 1);
+          apply();
+        end
+        fabric_tick();
+      end else begin
+        present(item);
+        tries = 0;
+        do begin
+          ready_before = ports.ahb_hreadyout;
+          fabric_tick();
+          tries++;
+        end while (!ready_before && tries < 50);
+      end
+
+      // data phase
+      ports.foreign_bus = 1'b0;
+      ports.ahb_hwdata = item.write ? item.write_data : noise.next();
+      present_idle();
+      item.waits = 0;
+      error_first = 1'b0;
+      forever begin
+        ready_before = ports.ahb_hreadyout;
+        response_before = ports.ahb_hresp;
+        data_before = ports.ahb_hrdata;
+        fabric_tick();
+        if (ready_before) begin
+          break;
+        end
+        if (error_first) begin
+          fail($sformatf("AHB ERROR first cycle at %08h not followed by its second", item.address));
+        end
+        error_first = response_before;
+        item.waits++;
+        if (item.waits > 400) begin
+          fail($sformatf("AHB transfer at %08h still waiting after 400 fabric cycles", item.address));
+          break;
+        end
+      end
+      if (response_before && !error_first) begin
+        fail($sformatf("AHB ERROR at %08h without its first cycle (ahb_hreadyout low)", item.address));
+      end
+      item.done = 1'b1;
+      item.error = response_before;
+      item.read_data = data_before;
+      item.end_core = cycle;
+      item.end_fabric = fabric_cycle;
+      ahb_active = 1'b0;
+    endtask
+
+    // accesses that need the core, each answered with ERROR after a stated number of wait states
+    task automatic refused_accesses(input string phase, input int count, input int fewest, input int most,
+                                    input longint until_fabric, ref logic [31:0] addresses [$], ref int answered,
+                                    ref int low, ref int high);
+      ahb_item item;
+      logic [31:0] address;
+      int waits;
+      for (int n = 0; n < count && (until_fabric == 0 || fabric_cycle < until_fabric); n++) begin
+        address = addresses[n % addresses.size()];
+        item = new(address[0], {address[31:2], 2'b00}, random.next());
+        own_transfer(item, (n % 3 == 2) ? -1 : int'(random.below(4)));
+        waits = item.waits - int'(item.error);
+        answered++;
+        low = (waits < low) ? waits : low;
+        high = (waits > high) ? waits : high;
+        if (!item.error || waits < fewest || waits > most) begin
+          fail($sformatf("CASE3 %s: %s %08h answered %s after %0d wait states, expected ERROR after %0d to %0d",
+                         phase, item.write ? "write" : "read", item.address, item.error ? "ERROR" : "OKAY", waits,
+                         fewest, most));
+        end
+      end
+    endtask
+
+    task automatic register_reads(input string phase);
+      ahb_item item;
+      item = new(1'b0, 32'(REG_ID), 32'd0);
+      own_transfer(item, 1);
+      if (item.error || item.read_data != ID_VALUE || item.waits != 1) begin
+        fail($sformatf("CASE3 %s: ID read answered %0d, %08h after %0d wait states", phase, item.error,
+                       item.read_data, item.waits));
+      end
+      item = new(1'b0, 32'(REG_STATUS), 32'd0);
+      own_transfer(item, -1);
+      if (item.error || item.read_data != 32'd0 || item.waits != 1) begin
+        fail($sformatf("CASE3 %s: STATUS read answered %0d, %08h after %0d wait states", phase, item.error,
+                       item.read_data, item.waits));
+      end
+    endtask
+
+    // Case 3: table accesses while the core is held in reset for 2,000 cycles and while it clears its tables,
+    // their address phases taken with HREADY from another slave.
+    task automatic reset_accesses();
+      logic [31:0] addresses [$];
+      logic [31:0] entries [5];
+      int words [5];
+      int answered [2];
+      int low [2];
+      int high [2];
+      int runs [2];
+      longint assert_cycle;
+      longint release_fabric;
+      int errors_before;
+
+      errors_before = errors;
+      entries[0] = scene.rule_address(2, 100);
+      entries[1] = scene.child_address(2, 200);
+      entries[2] = scene.bitmap_address(0, 33);
+      entries[3] = scene.session_address(1, 2, 9);
+      entries[4] = scene.vrf_address(33);
+      words = '{4, 2, 8, 2, 1};
+      foreach (entries[k]) begin
+        table_round_trip(entries[k], words[k]);
+      end
+
+      // bit 0 of an address marks a write
+      addresses.push_back(entries[0] + 32'd13);
+      addresses.push_back(entries[0]);
+      addresses.push_back(entries[0] + 32'd1);
+      addresses.push_back(entries[1] + 32'd5);
+      addresses.push_back(entries[1]);
+      addresses.push_back(entries[4] + 32'd1);
+      addresses.push_back(entries[4]);
+      addresses.push_back(root_address(33) + 32'd33);
+      addresses.push_back(root_address(33));
+      addresses.push_back(entries[2] + 32'd29);
+      addresses.push_back(entries[3] + 32'd5);
+      addresses.push_back(entries[3]);
+      addresses.push_back(entries[2] + 32'd4);
+      foreach (answered[k]) begin
+        answered[k] = 0;
+        low[k] = 1000;
+        high[k] = 0;
+      end
+
+      reset_events++;
+      ports.core_rst_n = 1'b0;
+      apply();
+      assert_cycle = cycle;
+      core_wait(100);
+      low_run_max = 0;
+      low_run_bound = 2;
+      refused_accesses("in reset", 2 * addresses.size(), 1, 1, 0, addresses, answered[0], low[0], high[0]);
+      register_reads("in reset");
+      runs[0] = low_run_max;
+      low_run_bound = 0;
+      core_wait(int'(assert_cycle + 2000 - cycle));
+      ports.core_rst_n = 1'b1;
+      apply();
+
+      // the table clear, left well before STATUS can rise
+      fabric_wait(20);
+      release_fabric = fabric_cycle - 20;
+      low_run_max = 0;
+      low_run_bound = 10;
+      refused_accesses("clearing", addresses.size(), 7, 9, release_fabric + 80, addresses, answered[1], low[1],
+                       high[1]);
+      register_reads("clearing");
+      runs[1] = low_run_max;
+      low_run_bound = 0;
+      if (cycle - core_release_cycle >= CLEAR_CYCLES) begin
+        fail("bench fault: the accesses of the clear ran past its shortest length");
+      end
+      wait_ready();
+
+      // nothing written: rule, child and bitmap as before, session and VRF cleared
+      foreach (entries[k]) begin
+        read_checked(entries[k], words[k]);
+      end
+      $display("CASE3 AHB during core reset and clear: %s; in reset %0d accesses refused after %0d to %0d wait states, while clearing %0d after %0d to %0d; longest ahb_hreadyout low %0d and %0d fabric cycles; %0d idle cycles with ahb_hreadyout low",
+               errors == errors_before ? "PASS" : "FAIL", answered[0], low[0], high[0], answered[1], low[1], high[1],
+               runs[0], runs[1], idle_low_count);
+    endtask
+
+    // Case 5: every lane at one beat a cycle, rule-store accesses every few hundred cycles, egress ready at
+    // random and held low to build a backlog, which drains while ready keeps dropping.
+    task automatic handshake_stress();
+      longint start_in [LANES];
+      longint start_out [LANES];
+      longint low_before [LANES];
+      int errors_before;
+      string counts;
+      errors_before = errors;
+      for (int i = 0; i < LANES; i++) begin
+        start_in[i] = accepted[i];
+        start_out[i] = delivered[i];
+        gap_percent[i] = 0;
+        stall_percent[i] = 30;
+      end
+      start_feeding(3);
+      fork
+        for (int n = 0; n < 8; n++) begin
+          core_wait(120 + int'(random.below(160)));
+          table_round_trip(scene.rule_address(n % LANES, 236 + n / LANES), 4);
+        end
+        begin
+          core_wait(500);
+          for (int i = 0; i < LANES; i++) begin
+            stall_percent[i] = 100;
+            low_before[i] = ready_low_cycles[i];
+          end
+          core_wait(400);
+          for (int i = 0; i < LANES; i++) begin
+            stall_percent[i] = 50 + 10 * i;
+            if (ready_low_cycles[i] - low_before[i] < 100) begin
+              fail($sformatf("CASE5 lane %0d: in_ready low for only %0d of 400 cycles with egress held, no backlog",
+                             i, ready_low_cycles[i] - low_before[i]));
+            end
+          end
+          core_wait(600);
+          for (int i = 0; i < LANES; i++) begin
+            stall_percent[i] = 30;
+          end
+        end
+      join
+      drain(4000);
+      counts = "";
+      for (int i = 0; i < LANES; i++) begin
+        stall_percent[i] = 0;
+        if (i > 0) begin
+          counts = {counts, ", "};
+        end
+        counts = {counts, $sformatf("lane %0d %0d in, %0d out", i, accepted[i] - start_in[i],
+                                    delivered[i] - start_out[i])};
+        if (accepted[i] - start_in[i] != delivered[i] - start_out[i]) begin
+          fail($sformatf("CASE5 lane %0d: %0d headers in, %0d results out", i, accepted[i] - start_in[i],
+                         delivered[i] - start_out[i]));
+        end
+      end
+      $display("CASE5 boundary handshake stress: %s; headers in and results out: %s", errors == errors_before ? "PASS" : "FAIL",
+               counts);
+      $display("CASE5 note: the partitions' own boundary cannot be probed from the bench, so it is covered only through the chip outputs");
+    endtask
+
     // route slots
 
     task automatic test_routeslots();
@@ -1855,6 +2557,7 @@ package paddlefish_bench;
       int level;
       logic [31:0] spare;
       power_on();
+      review_cases();
       load_scene(12, 1'b1);
 
       // staged words of the spare bitmaps written under traffic
@@ -2011,6 +2714,7 @@ package paddlefish_bench;
       read_checked(scene.session_address(3, 3, 255), 2);
       drain(2000);
       check_counters();
+      reset_accesses();
     endtask
 
     // reset during one access
@@ -2335,6 +3039,11 @@ package paddlefish_bench;
         delivered[i] = 0;
         last_latency[i] = 0;
         last_complete[i] = 0;
+        last_result[i] = '0;
+        last_data[i] = '0;
+        window_lane[i] = 1'b0;
+        took_after[i] = 1'b0;
+        fixed_next[i] = 1'b0;
         ready_since_release[i] = 1'b0;
         ports.in_valid[i] = 1'b0;
         ports.in_first[i] = 1'b0;
@@ -2376,6 +3085,18 @@ package paddlefish_bench;
       readyout_watch = 1'b0;
       master_idle_steps = 0;
       ahb_active = 1'b0;
+      window_open = 1'b0;
+      either_before = 0;
+      either_after = 0;
+      root_watch = 1'b0;
+      foreach (root_counts[k, m]) begin
+        root_counts[k][m] = 0;
+      end
+      low_run_bound = 0;
+      low_run_max = 0;
+      idle_low_count = 0;
+      ports.foreign_bus = 1'b0;
+      ports.foreign_ready = 1'b1;
 
       ports.scan_en = 1'b0;
       ports.test_mode = 1'b0;
@@ -2454,6 +3175,9 @@ module paddlefish_tb;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
   logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic foreign_bus = 1'b0;
+  logic foreign_ready = 1'b1;
+  logic ahb_hready;
 
   // Values written through the interface handle do not wake combinational logic in the design, so the bench
   // raises apply after each change and they are copied here.
@@ -2478,9 +3202,50 @@ module paddlefish_tb;
     scan_en = ports.scan_en;
     test_mode = ports.test_mode;
     scan_in = ports.scan_in;
+    foreign_bus = ports.foreign_bus;
+    foreign_ready = ports.foreign_ready;
   end
 
-  // the slave is alone on its bus, so its HREADYOUT is the bus HREADY
+  // HREADY is this slave's own HREADYOUT but while the bench stands in for another slave's data phase
+  assign ahb_hready = foreign_bus ? foreign_ready : ports.ahb_hreadyout;
+
+  // handshake rules at the lane ports
+  for (genvar i = 0; i < LANES; i++) begin : handshake
+    assert property (@(posedge ports.core_clk) in_valid[i] && !ports.in_ready[i] |=>
+                     in_valid[i] && $stable(in_first[i]) && $stable(in_data[i]))
+      else bench.fail($sformatf("lane %0d: the source dropped or changed a beat that met in_ready low", i));
+    assert property (@(posedge ports.core_clk) disable iff (!core_rst_n)
+                     ports.out_valid[i] && !out_ready[i] |=>
+                     ports.out_valid[i] && $stable(ports.out_data[i]) && $stable(ports.out_result[i]))
+      else if (bench.checking) bench.fail($sformatf("lane %0d: out_valid, out_data or out_result moved before the beat was taken", i));
+  end
+
+  // This slave's data phase opens at an edge with HREADY high that takes its address phase. With none open,
+  // its HREADYOUT must be high; the ERROR that closes a fabric reset is left out.
+  logic own_data_phase = 1'b0;
+  int fabric_settled = 0;
+  int ready_low_run = 0;
+  always @(posedge ports.fabric_clk) begin
+    if (fabric_rst_n && fabric_settled >= 24 && bench.fabric_checking && !own_data_phase && !ports.ahb_hreadyout) begin
+      bench.idle_low_count++;
+      bench.fail("ahb_hreadyout low with no data phase of this slave open");
+    end
+    ready_low_run = ports.ahb_hreadyout ? 0 : ready_low_run + 1;
+    if (ready_low_run > bench.low_run_max) begin
+      bench.low_run_max = ready_low_run;
+    end
+    if (bench.low_run_bound > 0 && ready_low_run > bench.low_run_bound) begin
+      bench.fail($sformatf("ahb_hreadyout low for %0d fabric cycles in a row, bound %0d", ready_low_run,
+                           bench.low_run_bound));
+    end
+    fabric_settled = fabric_rst_n ? fabric_settled + 1 : 0;
+    if (!fabric_rst_n) begin
+      own_data_phase <= 1'b0;
+    end else if (ahb_hready) begin
+      own_data_phase <= ahb_hsel && ahb_htrans[1];
+    end
+  end
+
   paddlefish dut (
     .core_clk(ports.core_clk),
     .core_rst_n(core_rst_n),
@@ -2526,7 +3291,7 @@ module paddlefish_tb;
     .ahb_hburst(ahb_hburst),
     .ahb_hprot(ahb_hprot),
     .ahb_hmastlock(ahb_hmastlock),
-    .ahb_hready(ports.ahb_hreadyout),
+    .ahb_hready(ahb_hready),
     .ahb_hwdata(ahb_hwdata),
     .ahb_hreadyout(ports.ahb_hreadyout),
     .ahb_hresp(ports.ahb_hresp),
