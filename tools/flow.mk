@@ -11,15 +11,20 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 rtl_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
 HARD_BLOCKS_paddlefish = lane route
 
-# the tree builder spends skew on timing unless it is bounded: 25 ps keeps a partition's registers at the ports within 30 ps
-# of the mean, and the top takes 60 ps of the 100 ps allowed across both levels
+# the tree builder spends skew on timing unless it is bounded: 25 ps keeps the registers at the ports within 30 ps of the
+# mean at every level, which the input budgets count from; the top's tree is built from strong cells alone
 CTS_ARGS_lane = -max_skew 25
 CTS_ARGS_route = -max_skew 25
-CTS_ARGS_paddlefish = -max_skew 60 -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+CTS_ARGS_paddlefish = -max_skew 25 -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# the top's arbiter and long wires close only with the router's higher optimization effort
+PNR_EFFORT_lane = normal
+PNR_EFFORT_route = normal
+PNR_EFFORT_paddlefish = high
 
 results = build/$(1)/results/asap7/$(1)/base
 .SECONDEXPANSION:
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+orfs = PNR_EFFORT=$(PNR_EFFORT_$(1)) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" CTS_ARGS="$(CTS_ARGS_$(1))" \
 	-o $(CURDIR)/$(call results,$(1))/1_2_yosys.v -o $(CURDIR)/$(call results,$(1))/1_2_yosys.sdc
@@ -33,7 +38,8 @@ redo_stale = $(call redo,$(1),2_1_floorplan,flow/common.mk flow/$(1)/config.mk f
 	$(call redo,$(1),2_4_floorplan_pdn,$(if $(filter paddlefish,$(1)),flow/paddlefish/pdn.tcl,flow/pdn.tcl)); \
 	$(call redo,$(1),3_3_place_gp,flow/scan_stitch.tcl); \
 	$(call redo,$(1),3_4_place_resized,flow/drop_guides.tcl flow/place_repair.tcl); \
-	$(call redo,$(1),4_1_cts,flow/pre_cts.tcl flow/post_cts.tcl)
+	$(call redo,$(1),4_1_cts,flow/pre_cts.tcl flow/post_cts.tcl \
+	  $(if $(filter paddlefish,$(1)),flow/paddlefish/trunks.tcl flow/paddlefish/trunk_delays.tcl))
 
 # a DEF beside each saved stage, for the open tools and the early sign-off run
 write_defs = for stage in $(2); do \
