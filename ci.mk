@@ -5,7 +5,7 @@ ci: ci-function ci-flow eqcheck-lane ci-early
 
 ci-function:
 	$(SIGNOFF) lock
-	$(SIGNOFF) run signoff/paddlefish.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+	$(SIGNOFF) run signoff/paddlefish.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 # the top's early run reads the placed partitions' views
 ci-views: abstract-lane abstract-route

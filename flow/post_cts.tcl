@@ -18,28 +18,61 @@ proc slow_arrival {pin} {
   expr {($early + $late) / 2}
 }
 
+# a partition's own mean clock insertion at SS, from the final report of its layout
+proc partition_insertion {master} {
+  set report $::env(PROJECT_DIR)/build/$master/final_timing.txt
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  if {![regexp {slow\s+clock mean ([\d.]+)} $text -> mean]} {
+    utl::error FLW 17 "$report gives no clock mean at SS"
+  }
+  return $mean
+}
+
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 source /opt/signoff/sdc.tcl
 estimate_parasitics -placement
 set mean [mean_clock_arrival core_clk slow]
 
-# a tree short of its level's insertion target waits at its root: each partition for the shared target, so that the top
-# feeds them alike, and the top for the partitions' registers
+set port [$block findBTerm core_clk]
+lassign [$port getFirstPinLocation] - port_x port_y
+set port_x [ord::dbu_to_microns $port_x]
+set root_y [expr {[ord::dbu_to_microns $port_y] + 2}]
+set trunks {}
+set trunk_cells {}
+if {$::env(DESIGN_NAME) eq "paddlefish"} {
+  source $::env(FLOW_DIR)/paddlefish/trunks.tcl
+}
+
+# the top's registers wait at their root for the latest partition register, or for the level's target
 set target $::env(CLOCK_INSERTION_TARGET)
+foreach trunk $trunks {
+  lassign $trunk name pin head insertion
+  set target [expr {max($target, [slow_arrival $pin] + $insertion - 10.0)}]
+}
+set heads [lmap trunk $trunks { lindex $trunk 2 }]
+set mean [mean_clock_arrival core_clk slow]
 set step 0
 while {$mean < $target - 8 && $step < 16} {
-  set port [$block findBTerm core_clk]
-  lassign [$port getFirstPinLocation] - x y
-  set location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 2}]]
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [sta::find_net [[$port getNet] getName]] -location $location \
+  set loads [lmap iterm [[$port getNet] getITerms] {
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin in $heads} continue
+    set pin
+  }]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $loads -location [list $port_x $root_y] \
     -buffer_name clock_delay_buffer_$step -net_name clock_delay_$step
   detailed_placement
   estimate_parasitics -placement
   set mean [mean_clock_arrival core_clk slow]
   incr step
 }
-utl::info FLW 14 "$step buffers at the clock root, mean arrival at SS [format %.1f $mean] ps against $target"
+utl::info FLW 14 "$step buffers at the clock root, mean arrival at SS [format %.1f $mean] ps against [format %.1f $target]"
+
+if {[llength $trunks]} {
+  source $::env(FLOW_DIR)/paddlefish/trunk_delays.tcl
+}
 
 # nets of the register tree: reached from the clock port through the tree's buffers and inverters, not through a clock gate
 set sources {}
@@ -62,14 +95,15 @@ while {[llength $front]} {
   }
 }
 
-# each held clock pin gets a buffer of its own beside it, fed from the tree net that brings it in step: a memory about
-# 20 ps ahead of the registers' mean at SS, which eases hold on its inputs, and a partition ahead by its own insertion;
-# a first pick counts 20 ps for the buffer and 0.2 ps a micron of wire, and two more correct that by the delay measured
+# each held memory clock pin gets a buffer of its own beside it, fed from the tree net that brings it in step, about
+# 20 ps ahead of the registers' mean at SS, which eases hold on its inputs; a first pick counts 20 ps for the buffer and
+# 0.2 ps a micron of wire, and two more correct that by the delay measured
 set count 0
 foreach iterm $::held_clock_pins {
   set inst [$iterm getInst]
+  if {![string match fakeram* [[$inst getMaster] getName]]} continue
   set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-  set lead [expr {[string match fakeram* [[$inst getMaster] getName]] ? 20 : $::env(PARTITION_INSERTION)}]
+  set lead 20
   lassign [$iterm getAvgXY] - x y
   set behind 20
   set per_micron 0.2

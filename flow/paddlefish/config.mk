@@ -11,14 +11,12 @@ export ADDITIONAL_GDS += $(foreach block,$(PARTITIONS),$(PROJECT_DIR)/build/$(bl
 export SLOW_LIB_FILES += $(foreach block,$(PARTITIONS),$(PROJECT_DIR)/build/$(block)/views/$(block)_slow.lib)
 export FAST_LIB_FILES += $(foreach block,$(PARTITIONS),$(PROJECT_DIR)/build/$(block)/views/$(block)_fast.lib)
 
-# 12,172 sites by 726 rows: a west end of 348 sites, five partitions with 200-site channels, a south strip of 44 rows
-export DIE_AREA = 0 0 657.288 196.02
-export CORE_AREA = 1.08 1.08 656.208 194.94
+# 12,516 sites by 726 rows: a west end of 348 sites, five partitions with 200-site channels, a south strip of 44 rows
+export DIE_AREA = 0 0 678.024 196.02
+export CORE_AREA = 1.08 1.08 676.944 194.94
 export PDN_TCL = $(FLOW_DIR)/paddlefish/pdn.tcl
 
-# the top's registers wait for the partitions' registers, whose clock pins are fed ahead of them by a trunk of
-# about 120 ps
-export CLOCK_INSERTION_TARGET = 450
+# the top's registers wait at their root for the partitions' registers, each fed by a trunk of its own from the port
 
 export MAX_ROUTING_LAYER = M7
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/paddlefish/mesh_rc.tcl
