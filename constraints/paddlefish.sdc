@@ -54,24 +54,25 @@ set_output_delay {*}$fabric -min 0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdat
 
 # shift enable and test mode stand still in functional mode, so their trees across the die and into the partitions
 # may take the whole period
-# They count from the clock's edge at the port, not from the registers' mean arrival: scan_en also reaches the fabric
-# clock's scan flops, where the bound between the clocks leaves out the tree; it changes only between shift and capture,
-# so like the resets it gets one core period from the port.
+# Their late edge counts from the clock's edge at the port, not from the registers' mean arrival: scan_en also reaches
+# the fabric clock's scan flops, where the bound between the clocks leaves out the tree; it changes only between shift
+# and capture, so like the resets it gets one core period from the port. The early edge counts from the mean, as for any
+# port.
 set_input_delay -clock core_clk -max 0 [get_ports {scan_en test_mode}]
-set_input_delay -clock core_clk -min 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
 
-# scan chains carry data only while shifting; here they are timed at the functional clocks with 450 ps outside, as the
-# ingress ports are, so that their shift paths get hold repair and a chain's end in a far partition can reach the east
-# edge; chain 11 is the fabric clock's
+# scan chains carry data only while shifting, which the shift mode times at 10 ns; here they are timed at the functional
+# clocks with 200 ps outside, so that their shift paths get hold repair and a chain's end in a far partition can reach
+# the east edge; chain 11 is the fabric clock's
 set fabric_chain [get_ports {scan_in[11] scan_out[11]}]
 set core_chain_in [delete_from_list [get_ports scan_in*] $fabric_chain]
 set core_chain_out [delete_from_list [get_ports scan_out*] $fabric_chain]
-set_input_delay {*}$core -max 450 $core_chain_in
+set_input_delay {*}$core -max 200 $core_chain_in
 set_input_delay {*}$core -min 0 $core_chain_in
-set_output_delay {*}$core -max 450 $core_chain_out
+set_output_delay {*}$core -max 200 $core_chain_out
 set_output_delay {*}$core -min 0 $core_chain_out
-set_input_delay {*}$fabric -max 450 [get_ports {scan_in[11]}]
+set_input_delay {*}$fabric -max 200 [get_ports {scan_in[11]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[11]}]
-set_output_delay {*}$fabric -max 450 [get_ports {scan_out[11]}]
+set_output_delay {*}$fabric -max 200 [get_ports {scan_out[11]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[11]}]

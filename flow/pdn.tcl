@@ -13,6 +13,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# the fakerams' supply bars on M4 meet the M5 straps above them
+# the fakerams' supply bars on M4 meet M5 straps five times as dense as the core's, since a small memory read every
+# cycle drew its current through two or three straps and dropped 1.6% of the supply (the VRF table, 5.3 mW)
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $::env(MACRO_NAMES) -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}

@@ -55,12 +55,12 @@ lib = { slow = "build/route/views/route_slow.lib", fast = "build/route/views/rou
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.45]
+input_ns = [0.0, 0.2]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.45]
+output_ns = [0.0, 0.2]
 
 [[crossing]]
 scheme = "reset"
