@@ -4,8 +4,13 @@ LAYPNR ?= /usr/local/bin/laypnr
 EQCHECK ?= eqcheck
 NUM_CORES ?= 4
 
-# the platform's list, plus DFFHQx4, which has no scan twin
+# the platform's list, plus DFFHQx4, which has no scan twin; the top frees the HB delay cells, which hold repair on its
+# 1,300 input and egress bits took as four to six buffers each and ran out of its buffer allowance
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+DONT_USE_lane = $(DONT_USE)
+DONT_USE_route = $(DONT_USE)
+DONT_USE_paddlefish = *x1p*_ASAP7* *xp33_ASAP7* *xp25_ASAP7* *xp5_ASAP7* *xp75_ASAP7* *xp2_ASAP7* \
+	INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* AOI31xp67_ASAP7* OAI31xp67_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # each level's sources, as its design description lists them
 rtl_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
@@ -26,13 +31,14 @@ results = build/$(1)/results/asap7/$(1)/base
 .SECONDEXPANSION:
 orfs = PNR_EFFORT=$(PNR_EFFORT_$(1)) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
-	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" CTS_ARGS="$(CTS_ARGS_$(1))" \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_$(1))" CTS_ARGS="$(CTS_ARGS_$(1))" \
 	-o $(CURDIR)/$(call results,$(1))/1_2_yosys.v -o $(CURDIR)/$(call results,$(1))/1_2_yosys.sdc
 
 # a stage whose hooks changed is removed, so that it is redone with all that follows
 redo = odb=$(call results,$(1))/$(2).odb; \
 	if [ -f $$odb ] && [ -n "$$(find $(3) -newer $$odb)" ]; then echo "redo $(2)"; rm -f $$odb; fi
 redo_stale = $(call redo,$(1),2_1_floorplan,flow/common.mk flow/$(1)/config.mk flow/pins.tcl flow/scan_swap.tcl \
+	  $(if $(filter paddlefish,$(1)),tools/flow.mk) \
 	  $(foreach block,$(HARD_BLOCKS_$(1)),build/$(block)/views/$(block).lef build/$(block)/views/$(block)_slow.lib)); \
 	$(call redo,$(1),2_2_floorplan_macro,flow/macros.tcl $(if $(filter paddlefish,$(1)),flow/paddlefish/row.tcl flow/paddlefish/regions.tcl)); \
 	$(call redo,$(1),2_4_floorplan_pdn,$(if $(filter paddlefish,$(1)),flow/paddlefish/pdn.tcl,flow/pdn.tcl)); \
