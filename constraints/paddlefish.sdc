@@ -54,13 +54,12 @@ set_output_delay {*}$fabric -min 0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdat
 
 # shift enable and test mode stand still in functional mode, so their trees across the die and into the partitions
 # may take the whole period
-# Their late edge counts from the clock's edge at the port, not from the registers' mean arrival: scan_en also reaches
-# the fabric clock's scan flops, where the bound between the clocks leaves out the tree; it changes only between shift
-# and capture, so like the resets it gets one core period from the port. The early edge counts from the mean, as for any
-# port.
-set_input_delay -clock core_clk -max 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
+# scan_en also reaches the fabric clock's scan flops, where the bound between the clocks leaves out the fabric clock's
+# tree but not the core clock's latency at the reference register; it switches between shift and capture only with the
+# clocks slowed for test, so that crossing takes no functional bound
+set_false_path -setup -from [get_ports {scan_en test_mode}] -to [get_clocks fabric_clk]
 
 # scan chains carry data only while shifting, which the shift mode times at 10 ns; here they are timed at the functional
 # clocks with 200 ps outside, so that their shift paths get hold repair and a chain's end in a far partition can reach

@@ -561,10 +561,9 @@ The outline is about three times as wide as it is tall. From west to east it
 holds lane 0, lane 1, the route partition, lane 2 and lane 3 in a row, with
 channels of at most 12 um between them. A strip along the north edge holds the
 ingress port registers, and a strip along the south edge holds the egress port
-registers, the arbiter and the steering. The control decode with its
-configuration registers sits in the north strip above the route, midway to every
-partition. The AHB slave, the bridge and the reset synchronizers sit at the west
-end. Ingress pins are on the
+registers, the arbiter, the steering and the control decode with its
+configuration registers, midway to every partition. The AHB slave, the bridge
+and the reset synchronizers sit at the west end. Ingress pins are on the
 north edge in lane order, egress pins on the south edge, the AHB-Lite port and
 the fabric clock on the west edge, ``core_clk`` and ``core_rst_n`` at the centre
 of the south edge, and the scan ports on the east edge.

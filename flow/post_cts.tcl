@@ -40,17 +40,12 @@ set port [$block findBTerm core_clk]
 lassign [$port getFirstPinLocation] - port_x port_y
 set port_x [ord::dbu_to_microns $port_x]
 set root_y [expr {[ord::dbu_to_microns $port_y] + 2}]
+# a tree short of its level's insertion target waits at its root; the top's also waits for the latest partition
+set target $::env(CLOCK_INSERTION_TARGET)
 set trunks {}
 set trunk_cells {}
 if {$::env(DESIGN_NAME) eq "paddlefish"} {
   source $::env(FLOW_DIR)/paddlefish/trunks.tcl
-}
-
-# the top's registers wait at their root for the latest partition register, or for the level's target
-set target $::env(CLOCK_INSERTION_TARGET)
-foreach trunk $trunks {
-  lassign $trunk name pin head insertion
-  set target [expr {max($target, [slow_arrival $pin] + $insertion - 10.0)}]
 }
 set heads [lmap trunk $trunks { lindex $trunk 2 }]
 set mean [mean_clock_arrival core_clk slow]

@@ -1,6 +1,6 @@
-# placement guides for the top's own logic: ingress ports above their lanes, egress ports below them, the arbiter and the
-# steering under the route, the table access control above it, midway to every partition, the AHB slave, bridge and resets
-# at the west end; the rows along the die's edges stay free for the port buffers
+# placement guides for the top's own logic: ingress ports above their lanes, egress ports below them, the arbiter, the
+# steering and the table access control under the route, midway to every partition, the AHB slave, bridge and resets at
+# the west end; the rows along the die's edges stay free for the port buffers
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_lx [ord::dbu_to_microns [$core xMin]]
@@ -36,8 +36,7 @@ foreach i {0 1 2 3} {
   region ingress$i $x0 $north $x1 [expr {$core_uy - $edge_rows}] [list "g_port\[$i\].u_ingress."]
   region egress$i $x0 [expr {$core_ly + $edge_rows}] $x1 $row_y [list "g_port\[$i\].u_egress."]
 }
-region arbiter $lane1_east [expr {$core_ly + $edge_rows}] $lane2_west $row_y {u_arbiter. u_steering.}
-region control $lane1_east $north $lane2_west [expr {$core_uy - $edge_rows}] {u_control.}
+region arbiter $lane1_east [expr {$core_ly + $edge_rows}] $lane2_west $row_y {u_arbiter. u_steering. u_control.}
 region west_end $core_lx $core_ly [lindex $row(lane0) 0] $core_uy {u_ahb. u_bridge. u_reset.}
 
 # the top's own glue cells, such as the inverters behind the flops' inverted outputs, join the guide of the cells they

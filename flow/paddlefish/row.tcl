@@ -3,7 +3,7 @@ set lane_width [ord::dbu_to_microns [[[ord::get_db] findMaster lane] getWidth]]
 set route_width [ord::dbu_to_microns [[[ord::get_db] findMaster route] getWidth]]
 set west_end 18.792
 set channel 10.8
-set south_strip 11.88
+set south_strip 17.28
 
 set x [expr {[ord::dbu_to_microns [$core xMin]] + $west_end}]
 foreach name {lane0 lane1 route lane2 lane3} {

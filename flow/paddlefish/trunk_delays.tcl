@@ -1,6 +1,4 @@
-# each trunk waits at its head until the partition's registers come 10 ps after the top's mean at SS: a partition's
-# compact tree is relatively faster at FF than the top's long one, and came 35 ps ahead there when balanced at SS
-set partition_lag 10.0
+# each trunk waits at its head until the partition's registers come the lag after the top's mean at SS
 foreach trunk $trunks {
   lassign $trunk name pin head insertion
   set step 0

@@ -35,3 +35,11 @@ if {[llength $trunks]} {
   detailed_placement
   estimate_parasitics -placement
 }
+
+# a partition's registers are aimed 25 ps after the top's mean at SS: its compact tree is relatively faster at FF than
+# the top's long one, and came 35 ps ahead there when balanced at SS; the top's root waits for the latest of them
+set partition_lag 25.0
+foreach trunk $trunks {
+  lassign $trunk name pin head insertion
+  set target [expr {max($target, [slow_arrival $pin] + $insertion - $partition_lag)}]
+}
