@@ -45,6 +45,7 @@ set target $::env(CLOCK_INSERTION_TARGET)
 set trunks {}
 set trunk_cells {}
 if {$::env(DESIGN_NAME) eq "paddlefish"} {
+  source $::env(FLOW_DIR)/paddlefish/port_buffers.tcl
   source $::env(FLOW_DIR)/paddlefish/trunks.tcl
 }
 set heads [lmap trunk $trunks { lindex $trunk 2 }]
@@ -92,7 +93,8 @@ while {[llength $front]} {
 
 # each held memory clock pin gets a buffer of its own beside it, fed from the tree net that brings it in step, about
 # 20 ps ahead of the registers' mean at SS, which eases hold on its inputs; a first pick counts 20 ps for the buffer and
-# 0.2 ps a micron of wire, and two more correct that by the delay measured
+# 0.2 ps a micron of wire, and two more correct that by the delay measured. A far net costs 0.1 ps a micron more, since
+# its long wire also slows the registers on it, and the best of the three picks stays.
 set count 0
 foreach iterm $::held_clock_pins {
   set inst [$iterm getInst]
@@ -103,11 +105,13 @@ foreach iterm $::held_clock_pins {
   set behind 20
   set per_micron 0.2
   set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  set kept ""
   for {set pick 0} {$pick < 3} {incr pick} {
     set best [lindex [lsort -real -index 0 [lmap source $sources {
       lassign $source net driver_x driver_y arrival
       set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
-      list [expr {abs($arrival + $behind + $per_micron * $distance - ($mean - $lead))}] $net $arrival $distance
+      set miss [expr {abs($arrival + $behind + $per_micron * $distance - ($mean - $lead))}]
+      list [expr {$miss + 0.1 * $distance}] $net $arrival $distance
     }]] 0]
     lassign $best - net arrival distance
     if {$pick == 0} {
@@ -122,7 +126,18 @@ foreach iterm $::held_clock_pins {
     }
     detailed_placement
     estimate_parasitics -placement
+    set error [expr {abs([slow_arrival $pin] - ($mean - $lead))}]
+    if {$kept eq "" || $error < [lindex $kept 0]} {
+      set kept [list $error $net]
+    }
     set behind [expr {[slow_arrival $pin] - $arrival - $per_micron * $distance}]
+  }
+  if {[lindex $kept 1] ne $net} {
+    set input [[sta::sta_to_db_inst $buffer] findITerm A]
+    $input disconnect
+    $input connect [lindex $kept 1]
+    detailed_placement
+    estimate_parasitics -placement
   }
   set offset [expr {[slow_arrival $pin] - $mean}]
   utl::info FLW 12 "[$inst getName] clock [format %+.1f $offset] ps from the registers' mean at SS, aimed at -$lead"
