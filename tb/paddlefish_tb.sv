@@ -1275,6 +1275,8 @@ package paddlefish_bench;
       read_checked(scene.session_address(2, 1, 0), 1);
       read_checked(scene.rule_address(2, 0) + 32'd4, 1);
       read_checked(scene.bitmap_address(0, 0), 1);
+      // a table write between leaves the register as the word-0 read loaded it
+      write_entry(scene.child_address(2, 9), {192'd0, random.next(), random.next()}, 2);
       read_checked(scene.child_address(1, 0) + 32'd4, 1);
       read_checked(scene.rule_address(0, 0), 1);
       read_checked(scene.rule_address(3, 255), 1);
@@ -1429,98 +1431,270 @@ package paddlefish_bench;
       return 63;
     endfunction
 
-    // Every level gets a node whose bitmap has an aligned run of 16 set bits and about a quarter of its other
-    // bits set, so that the count below the address byte takes in scattered bits and every bit of the run.
-    // Each lookup ends at a clear bit one level further down, so the child that the dense level picks gives
-    // the next hop.
-    task automatic dense_routes(input int vrf_index, output logic [31:0] addresses [$]);
+    // Chain 0 sets every bit but 255, and chains 1 and 2 take their 16-bit groups in turn from two patterns.
+    // Across the three chains every bit of a group's running count is then set at each step of the count.
+    function automatic logic [255:0] chain_map(input int chain);
+      logic [15:0] patterns [2];
       logic [255:0] map;
+      patterns = '{16'hfffe, 16'hf1da};
+      map = '1;
+      map[255] = 1'b0;
+      if (chain > 0) begin
+        for (int g = 0; g < 16; g++) begin
+          map[16 * g +: 16] = patterns[(g + chain) % 2];
+        end
+      end
+      return map;
+    endfunction
+
+    function automatic int rank_position(input logic [255:0] map, input int rank);
+      int seen;
+      seen = 0;
+      for (int b = 0; b < 256; b++) begin
+        if (map[b]) begin
+          if (seen == rank) begin
+            return b;
+          end
+          seen++;
+        end
+      end
+      return -1;
+    endfunction
+
+    // Three chains of dense nodes, one node a level and one bitmap for the whole chain, each chain in its own
+    // VRF with a root entry. Each level looks up nine children: an anchor entry and the anchor with each one
+    // of its address bits inverted. Picks 0 to 2 take the top set bit of chains 0 to 2, which sets the
+    // chain's base there, picks 3 to 5 another bit of the same chains and picks 6 to 8 a low one, so most
+    // counts wrap past entry 255. A lookup ends at a clear bit one level below its dense level, so the child
+    // picked there gives the next hop.
+    task automatic dense_routes(input int vrf_first, output logic [31:0] addresses [$], output int chains [$],
+                                output int ends [$]);
+      localparam int CHAINS = 3;
+      localparam int PICKS = 9;
+      logic [255:0] maps [CHAINS];
+      int counts [CHAINS];
+      int clear_bits [CHAINS];
+      int nodes [ROUTE_LEVELS][CHAINS];
+      int bases [ROUTE_LEVELS][CHAINS];
+      int entries [ROUTE_LEVELS][PICKS];
+      int positions [ROUTE_LEVELS][PICKS];
+      int targets [PICKS];
+      int ranks [PICKS];
+      int rank;
+      int swap;
+      int node;
+      int chain;
+      int path [$];
+      bit free;
+      bit placed;
       logic [63:0] entry;
       logic [27:0] root;
       logic [31:0] address;
       logic [31:0] staged [8];
       bit staged_known [8];
       write_t writes[$];
-      int group;
-      int clear_bit;
-      int positions [4];
-      int nodes [ROUTE_LEVELS];
-      int bases [ROUTE_LEVELS];
-      bit free;
+      write_t one;
 
-      // bitmap, the same on every level
-      for (int k = 0; k < 8; k++) begin
-        map[32 * k +: 32] = random.next() & random.next();
+      // chain bitmaps, a clear bit of each
+      for (int c = 0; c < CHAINS; c++) begin
+        maps[c] = chain_map(c);
+        counts[c] = $countones(maps[c]);
+        do begin
+          clear_bits[c] = int'(random.below(256));
+        end while (maps[c][clear_bits[c]]);
       end
-      group = 1 + int'(random.below(14));
-      map[16 * group +: 16] = '1;
-      map[16 * group + 21] = 1'b1;
-      clear_bit = 16 * group - 1;
-      map[clear_bit] = 1'b0;
-      positions = '{16 * group + 15, 16 * group + 9, 16 * group, 16 * group + 21};
 
-      // nodes and child bases on free entries
-      nodes[0] = vrf_index;
+      // nodes: the VRF's own on level 1, spare ones below
+      for (int c = 0; c < CHAINS; c++) begin
+        nodes[0][c] = vrf_first + c;
+      end
       for (int level = 1; level < ROUTE_LEVELS; level++) begin
-        nodes[level] = spare_node(level);
-      end
-      for (int level = 0; level < ROUTE_LEVELS; level++) begin
-        bases[level] = 0;
-        for (int base = 64; base < 256; base++) begin
-          free = 1'b1;
-          foreach (positions[k]) begin
-            free = free & (model.child_known[level][(base + popcount_below(map, positions[k])) % 256] == '0);
+        node = 63;
+        for (int c = 0; c < CHAINS; c++) begin
+          while (node > 0 && model.bitmap_known[level][node] != '0) begin
+            node--;
           end
-          if (free) begin
-            bases[level] = base;
-            break;
-          end
-        end
-        if (!free) begin
-          fail($sformatf("bench fault: no free child entries for the dense node of level %0d", level + 1));
+          nodes[level][c] = node;
+          node--;
         end
       end
 
-      // nodes, their children from the last level up, and the VRF
+      // a free anchor, then an order of the nine entries that every pick can reach, with bases of 32 and above
+      for (int level = 0; level < ROUTE_LEVELS; level++) begin
+        placed = 1'b0;
+        for (int anchor_try = 0; anchor_try < 64 && !placed; anchor_try++) begin
+          targets[0] = int'(random.below(256));
+          for (int k = 0; k < 8; k++) begin
+            targets[k + 1] = targets[0] ^ (1 << k);
+          end
+          free = 1'b1;
+          foreach (targets[k]) begin
+            free = free & (model.child_known[level][targets[k]] == '0);
+          end
+          for (int order_try = 0; order_try < 2000 && free && !placed; order_try++) begin
+            for (int k = PICKS - 1; k > 0; k--) begin
+              swap = int'(random.below(k + 1));
+              {targets[k], targets[swap]} = {targets[swap], targets[k]};
+            end
+            placed = 1'b1;
+            for (int s = 0; s < PICKS; s++) begin
+              chain = s % CHAINS;
+              if (s < CHAINS) begin
+                bases[level][chain] = (targets[s] - counts[chain] + 1 + 256) % 256;
+                rank = counts[chain] - 1;
+                placed = placed & (bases[level][chain] >= 32);
+              end else begin
+                rank = (targets[s] - bases[level][chain] + 256) % 256;
+                placed = placed & (rank < ((s >= 2 * CHAINS) ? 96 : counts[chain] - 1));
+              end
+              entries[level][s] = targets[s];
+              ranks[s] = rank;
+            end
+          end
+        end
+        for (int s = 0; s < PICKS; s++) begin
+          positions[level][s] = rank_position(maps[s % CHAINS], ranks[s]);
+        end
+        if (!placed) begin
+          fail($sformatf("bench fault: no free child entries for the dense nodes of level %0d", level + 1));
+          return;
+        end
+      end
+
+      // children from the last level up, then each chain's bitmaps and its root entry
       for (int k = 0; k < 8; k++) begin
         staged[k] = model.staging[ROUTE_PARTITION][k];
         staged_known[k] = model.staging_known[ROUTE_PARTITION][k];
       end
       for (int level = ROUTE_LEVELS - 1; level >= 0; level--) begin
-        queue_entry(writes, staged, staged_known, scene.bitmap_address(level, nodes[level]), map, 8);
-      end
-      for (int level = ROUTE_LEVELS - 1; level >= 0; level--) begin
-        foreach (positions[k]) begin
-          entry = '0;
-          entry[CHILD_NEXTHOP_VALID] = 1'b1;
-          entry[CHILD_NEXTHOP_LSB +: NEXTHOP_BITS] = 18'(random.next());
+        for (int s = 0; s < PICKS; s++) begin
+          chain = s % CHAINS;
+          entry = leaf_child(18'(random.next()));
           if (level < ROUTE_LEVELS - 1) begin
             entry[CHILD_NODE_VALID] = 1'b1;
-            entry[CHILD_NODE_LSB +: 6] = 6'(nodes[level + 1]);
-            entry[CHILD_BASE_LSB +: 8] = 8'(bases[level + 1]);
+            entry[CHILD_NODE_LSB +: 6] = 6'(nodes[level + 1][chain]);
+            entry[CHILD_BASE_LSB +: 8] = 8'(bases[level + 1][chain]);
           end
-          queue_entry(writes, staged, staged_known,
-                      scene.child_address(level, (bases[level] + popcount_below(map, positions[k])) % 256),
-                      {192'd0, entry}, 2);
+          queue_entry(writes, staged, staged_known, scene.child_address(level, entries[level][s]), {192'd0, entry}, 2);
         end
       end
-      root = '0;
-      root[VRF_VALID] = 1'b1;
-      root[VRF_BASE_LSB +: 8] = 8'(bases[0]);
-      queue_entry(writes, staged, staged_known, scene.vrf_address(vrf_index), {228'd0, root}, 1);
+      for (int c = 0; c < CHAINS; c++) begin
+        for (int level = ROUTE_LEVELS - 1; level > 0; level--) begin
+          queue_entry(writes, staged, staged_known, scene.bitmap_address(level, nodes[level][c]), maps[c], 8);
+        end
+        for (int k = 0; k < 8; k++) begin
+          if (!staged_known[k] || staged[k] != maps[c][32 * k +: 32]) begin
+            one.address = root_address(nodes[0][c]) + 32'd4 * k;
+            one.data = maps[c][32 * k +: 32];
+            writes.push_back(one);
+            staged[k] = one.data;
+            staged_known[k] = 1'b1;
+          end
+        end
+        root = vrf_root(bases[0][c], c % 2 == 1, 18'(random.next()));
+        one.address = root_address(nodes[0][c]) + 32'd32;
+        one.data = {4'd0, root};
+        writes.push_back(one);
+      end
       ahb_load(writes);
+      read_checked(scene.bitmap_address(0, vrf_first), 8);
+      read_checked(scene.vrf_address(vrf_first), 1);
 
-      // a lookup ending at each level, through each looked-up bit
+      // every pick of every level, reached through the chain's other picks above it
       addresses.delete();
+      chains.delete();
+      ends.delete();
       for (int level = 0; level < ROUTE_LEVELS; level++) begin
-        foreach (positions[k]) begin
+        for (int s = 0; s < PICKS; s++) begin
+          chain = s % CHAINS;
+          path.delete();
+          for (int p = chain; p < PICKS; p += CHAINS) begin
+            path.push_back(p);
+          end
           for (int byte_level = 0; byte_level < ROUTE_LEVELS; byte_level++) begin
-            address[31 - 8 * byte_level -: 8] = (byte_level < level) ? 8'(positions[(k + byte_level + 1) % 4]) :
-                                                 (byte_level == level) ? 8'(positions[k]) :
-                                                 (byte_level == level + 1) ? 8'(clear_bit) : 8'(random.next());
+            address[31 - 8 * byte_level -: 8] =
+                (byte_level < level) ? 8'(positions[byte_level][path[(s + byte_level) % path.size()]]) :
+                (byte_level == level) ? 8'(positions[level][s]) :
+                (byte_level == level + 1) ? 8'(clear_bits[chain]) : 8'(random.next());
           end
           addresses.push_back(address);
+          chains.push_back(chain);
+          ends.push_back(level < ROUTE_LEVELS - 1 ? level + 1 : ROUTE_LEVELS);
         end
+      end
+    endtask
+
+    // Rule k of round r compares a destination prefix of 4r + k bits and a source prefix of 32 - 4r - k bits,
+    // and only packets of its own protocol. For each prefix, an address that differs in the last bit compared
+    // misses, and one that differs in the first bit past the prefix matches. The rounds take two lists in
+    // turn, so that one is written while the headers of the other pass.
+    task automatic prefix_lengths(input int lane, input int lists [2], input logic [31:0] teids [2]);
+      logic [127:0] entry;
+      logic [31:0] source_prefix;
+      logic [31:0] destination_prefix;
+      logic [31:0] staged [8];
+      bit staged_known [8];
+      write_t writes[$];
+      packet_t packet;
+      int destination_length;
+      int source_length;
+      int last_beats;
+      source_prefix = random.next();
+      destination_prefix = random.next();
+      for (int round = 0; round < 8; round++) begin
+        // A list is written again once the headers of its last round have all been taken, and so have read
+        // their rules a few cycles after beat 1. Only the last round's beats may still wait.
+        if (round >= 2) begin
+          while (source[lane].size() + int'(ports.in_valid[lane]) > last_beats) begin
+            core_wait(1);
+          end
+          core_wait(16);
+        end
+
+        writes.delete();
+        for (int k = 0; k < 8; k++) begin
+          staged[k] = model.staging[lane][k];
+          staged_known[k] = model.staging_known[lane][k];
+        end
+        for (int k = 0; k < 4; k++) begin
+          entry = '0;
+          entry[RULE_VALID] = 1'b1;
+          entry[RULE_SRC_LSB +: 32] = source_prefix;
+          entry[RULE_DST_LSB +: 32] = destination_prefix;
+          entry[RULE_SRC_LEN_LSB +: 6] = 6'(32 - 4 * round - k);
+          entry[RULE_DST_LEN_LSB +: 6] = 6'(4 * round + k);
+          entry[RULE_PROTO_EN] = 1'b1;
+          entry[RULE_PROTO_LSB +: 8] = scene.protocols[k];
+          entry[RULE_PREC_LSB +: 8] = 8'd1;
+          entry[RULE_ACTION_LSB +: 2] = ACTION_FORWARD;
+          entry[RULE_VRF_LSB +: 6] = 6'(scene.fixed_vrf);
+          queue_entry(writes, staged, staged_known, scene.rule_address(lane, 4 * lists[round % 2] + k),
+                      {128'd0, entry}, 4);
+        end
+        ahb_load(writes);
+
+        last_beats = source[lane].size();
+        for (int k = 0; k < 4; k++) begin
+          destination_length = 4 * round + k;
+          source_length = 32 - destination_length;
+          packet = window_builder::plain_packet(teids[round % 2]);
+          packet.protocol = scene.protocols[k];
+          packet.source = source_prefix;
+          if (destination_length > 0) begin
+            packet.destination = destination_prefix ^ (32'd1 << (32 - destination_length));
+            push_window(lane, directed(lane, packet, 10));
+          end
+          packet.destination = destination_prefix ^ (32'd1 << (31 - destination_length));
+          push_window(lane, directed(lane, packet, 0));
+          packet.destination = destination_prefix;
+          packet.source = source_prefix ^ (32'd1 << (32 - source_length));
+          push_window(lane, directed(lane, packet, 10));
+          if (source_length < 32) begin
+            packet.source = source_prefix ^ (32'd1 << (31 - source_length));
+            push_window(lane, directed(lane, packet, 0));
+          end
+        end
+        last_beats = source[lane].size() - last_beats;
       end
     endtask
 
@@ -1535,8 +1709,10 @@ package paddlefish_bench;
       logic [31:0] teid_drop;
       logic [31:0] teid_default;
       logic [31:0] teid_dense;
+      logic [31:0] teid_prefix [2];
       logic [31:0] dense_addresses [$];
-      int dense_end;
+      int dense_chains [$];
+      int dense_ends [$];
       egress_t outcome;
       header_t header;
       logic [31:0] source_exact;
@@ -1604,10 +1780,18 @@ package paddlefish_bench;
       write_session(lane, teid_drop, way, 63, 0);
       teid_default = free_teid(lane, way);
       write_session(lane, teid_default, way, 57, 0);
-      write_rule(lane, 4 * 56, catch_all(8'd1, ACTION_FORWARD, 6'd48));
+      for (int k = 0; k < 3; k++) begin
+        entry = catch_all(8'd1, ACTION_FORWARD, 6'(48 + k));
+        entry[RULE_PROTO_EN] = 1'b1;
+        entry[RULE_PROTO_LSB +: 8] = scene.protocols[k];
+        write_rule(lane, 4 * 56 + k, entry);
+      end
       teid_dense = free_teid(lane, way);
-      write_session(lane, teid_dense, way, 56, 0);
-      dense_routes(48, dense_addresses);
+      write_session(lane, teid_dense, way, 56, 2);
+      for (int k = 0; k < 2; k++) begin
+        teid_prefix[k] = free_teid(lane, way);
+        write_session(lane, teid_prefix[k], way, 55 - k, 3);
+      end
 
       // truncation and a stray beat
       for (int beats = 1; beats < 4; beats++) begin
@@ -1701,6 +1885,32 @@ package paddlefish_bench;
       packet.qfi = '{6'd0, 6'd9, 6'd5, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0};
       push_window(lane, directed(lane, packet, 0));
 
+      // every inner offset after one extension header, with the outer length just enough and one byte short
+      packet = window_builder::plain_packet(teid_route);
+      packet.flags = 3'b100;
+      packet.extensions = 1;
+      for (int words = 1; words <= 17; words++) begin
+        packet.types[0] = (words % 2 == 0) ? PDU_SESSION_CONTAINER : 8'h40;
+        packet.words[0] = words;
+        packet.length_margin = 0;
+        push_window(lane, directed(lane, packet, 0));
+        packet.length_margin = -1;
+        push_window(lane, directed(lane, packet, 7));
+      end
+
+      // two extension headers, the second starting and ending at every word it can
+      packet.extensions = 2;
+      packet.length_margin = 0;
+      for (int first = 1; first < 17; first++) begin
+        for (int second = 1; first + second <= 17; second++) begin
+          packet.types[0] = (first % 3 == 0) ? PDU_SESSION_CONTAINER : 8'h41;
+          packet.types[1] = (second % 2 == 0) ? PDU_SESSION_CONTAINER : 8'h42;
+          packet.words[0] = first;
+          packet.words[1] = second;
+          push_window(lane, directed(lane, packet, 0));
+        end
+      end
+
       // optional bytes, outer length
       packet = window_builder::plain_packet(teid_route);
       packet.flags = 3'b010;
@@ -1776,6 +1986,10 @@ package paddlefish_bench;
       packet.teid = scene.teids[lane][6];
       push_window(lane, directed(lane, packet, -1));
 
+      // prefix lengths and dense nodes, loaded while the headers above pass
+      prefix_lengths(lane, '{55, 54}, teid_prefix);
+      dense_routes(48, dense_addresses, dense_chains, dense_ends);
+
       // known trie, offset past byte 96
       foreach (scene.fixed_destinations[k]) begin
         packet = window_builder::plain_packet(teid_route);
@@ -1793,11 +2007,11 @@ package paddlefish_bench;
       foreach (dense_addresses[k]) begin
         packet = window_builder::plain_packet(teid_dense);
         packet.destination = dense_addresses[k];
+        packet.protocol = scene.protocols[dense_chains[k]];
         push_window(lane, directed(lane, packet, 0));
-        dense_end = (k / 4 < ROUTE_LEVELS - 1) ? k / 4 + 1 : ROUTE_LEVELS;
-        if (model.route_end != dense_end) begin
+        if (model.route_end != dense_ends[k]) begin
           fail($sformatf("bench fault: dense lookup %08h ends at stage %0d, not %0d", dense_addresses[k],
-                         model.route_end, dense_end));
+                         model.route_end, dense_ends[k]));
         end
       end
       settle(lane, 2000);
