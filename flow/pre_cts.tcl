@@ -27,7 +27,7 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
   set drivers [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else { continue } }]
-  if {[llength $drivers] != 1 || [string match BUF* [[[[lindex $drivers 0] getInst] getMaster] getName]]} continue
+  if {[llength $drivers] != 1 || [regexp {^(BUF|HB)} [[[[lindex $drivers 0] getInst] getMaster] getName]]} continue
   set name [string map {[ _ ] {}} [$bterm getName]]
   set port_net [odb::dbNet_create $block ${name}_port]
   $bterm connect $port_net
