@@ -590,6 +590,22 @@ At a height near 175 um a lane is then about 97 um wide and the route about
 131 um. The die is near 585 x 190 um. The outline is fixed at RTL freeze from
 the cell area of the first routed pass.
 
+The routed pass (runs 012 to 014) fixed it. The lane's first synthesis had
+20,971 cells rather than 24,000, but they took more area after scan, the clock
+tree and hold repair, so 54% needed a wider lane:
+
+==========  ===================  ===================  ===========  ===========
+Level       Die (um)             Core (um)            Core area    Utilization
+==========  ===================  ===================  ===========  ===========
+lane        120.528 x 175.23     118.368 x 173.07     20,486 um2   54.0%
+route       131.328 x 175.23     129.168 x 173.07     22,355 um2   see run 014
+top         678.024 x 206.82     675.864 x 204.66     138,322 um2  n/a
+==========  ===================  ===================  ===========  ===========
+
+The top's die holds the five partitions with 10.8 um channels, a west end of
+18.8 um, a south strip of 17.3 um and a north strip of 12.2 um; its area is
+140,229 um2.
+
 Lane
 ~~~~
 
@@ -617,10 +633,15 @@ Clock plan
 ----------
 
 Each partition builds its own tree from its ``core_clk`` pin to its flops and
-SRAM clock pins, to one insertion target that lane and route share (about
-250 ps). The top's tree runs from the ``core_clk`` port along the south strip
-to the five partition clock pins, and is balanced so that the top's own flops
-arrive with the partitions' flops. Insertion from the port to any flop or SRAM
+SRAM clock pins, to one insertion target that lane and route share (330 ps at
+SS as built; about 250 ps in the first plan). The top feeds each partition
+clock pin by a trunk of its own from the port: repeaters at most 90 um apart
+along the south strip, the last beside the pin, and delay buffers at the
+trunk's head. The top's own tree is built separately to 25 ps of skew and
+waits at its root for the latest partition. The partitions' registers are
+aimed 25 ps after the top's mean at SS, since their compact trees run
+relatively faster at FF than the top's long one; so balanced, they stand
+within about 10 ps of the top's at FF. Insertion from the port to any flop or SRAM
 clock pin is at most 600 ps, and the skew across both levels at most 100 ps,
 both measured on the flat design. SRAM clock pins stay on the register tree and
 may arrive up to 40 ps ahead of the mean at SS (about 22 ps at FF), which eases

@@ -151,3 +151,10 @@ foreach corner $::env(CORNERS) {
 }
 repair_timing_helper
 detailed_placement
+
+# the top's hold repair fills the default allowance of buffers with its 1,300 input and egress bits and left one input
+# 5 ps short at FF: a second pass may use more
+if {$::env(DESIGN_NAME) eq "paddlefish"} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 30
+  detailed_placement
+}
