@@ -24,3 +24,9 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 009,2026-12-24,lane,sign-off,85.9,0,2.0,0,0,5152,"FAIL mutants 56.7% and gatesim (route.sv:306 assertion); every layout and timing check passes"
 010,2026-12-24,all,own checks,-67.6,,-114.6,,,,"flat timing on routed partitions and the run-007 top; insertion 613.9 ps, skew 130.8 ps"
 011,2026-12-24,paddlefish,sign-off,-80.1,,-64.7,,,5777,"FAIL slack, electrical (partition clock feed slew), grid, ir, crossings, structure"
+012,2026-12-24,route,sign-off,63.6,0,5.8,,0,2315,"FAIL on stale pending rows; bench, coverage, gatesim, power pass; drop 1.56% at the VRF table; mutants 70%"
+012,2026-12-24,lane,sign-off,84.4,0,4.0,,0,5219,"120.5 um lane: 25 pass incl. drop 0.36% and utilization 53.96%; mutants open at 80%; gatesim row stale"
+012,2026-12-24,route,sign-off,73.9,0,10.5,,0,2348,"M5 over memories at 1.08 um: drop 0.90%"
+012,2026-12-24,route,detailed route,33.5,0,10.6,,0,2303,"M6 pins at 2.7 um: drop 0.59%; memory taps 93 ps early to 88 ps late"
+012,2026-12-24,route,detailed route,49.5,0,12.3,,0,2261,"wide M5 over the VRF table, memory taps near the memory: memories -40 to -24 ps"
+012,2026-12-24,lane,detailed route,85.8,0,5.1,,0,5213,"memory taps near the memory: memories -29 to -20 ps, registers 296 to 340 ps"
