@@ -640,8 +640,9 @@ along the south strip, the last beside the pin, and delay buffers at the
 trunk's head. The top's own tree is built separately to 25 ps of skew and
 waits at its root for the latest partition. The partitions' registers are
 aimed 25 ps after the top's mean at SS, since their compact trees run
-relatively faster at FF than the top's long one; so balanced, they stand
-within about 10 ps of the top's at FF. Insertion from the port to any flop or SRAM
+relatively faster at FF than the top's long one. The flat arrival table of the
+routed pass (run 015) spread 36.5 ps at FF and 110.7 ps at SS, so this lag
+overshoots; about 12 ps would balance the two corners. Insertion from the port to any flop or SRAM
 clock pin is at most 600 ps, and the skew across both levels at most 100 ps,
 both measured on the flat design. SRAM clock pins stay on the register tree and
 may arrive up to 40 ps ahead of the mean at SS (about 22 ps at FF), which eases

@@ -27,12 +27,12 @@ at 5.4 um, and a single M6 pin pair crossed it. Three changes followed, each
 judged by ``--only grid,ir,power,...``:
 
 ================================================  ===============  ==================
-Change                                            VRF table drop   Route registers, SS
+Change                                            Route drop       Route registers, SS
 ================================================  ===============  ==================
 none (first run)                                  1.56% (10.9 mV)  310 to 355 ps
 M5 straps over every memory at 1.08 um            0.90% (6.3 mV)   314 to 376 ps
 and the route's M6 pin straps at 2.7 um           0.59% (4.2 mV)   324 to 407 ps
-and 0.312 um M5 straps over the VRF table         not yet judged   311 to 359 ps
+and 0.312 um M5 straps over the VRF table         0.45% (3.2 mV)   311 to 359 ps
 ================================================  ===============  ==================
 
 The drop is set by the V5 cuts between the table's M5 straps and the M6 pins,

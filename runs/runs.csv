@@ -30,3 +30,12 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 012,2026-12-24,route,detailed route,33.5,0,10.6,,0,2303,"M6 pins at 2.7 um: drop 0.59%; memory taps 93 ps early to 88 ps late"
 012,2026-12-24,route,detailed route,49.5,0,12.3,,0,2261,"wide M5 over the VRF table, memory taps near the memory: memories -40 to -24 ps"
 012,2026-12-24,lane,detailed route,85.8,0,5.1,,0,5213,"memory taps near the memory: memories -29 to -20 ps, registers 296 to 340 ps"
+013,2026-12-24,paddlefish,detailed route,-167.7,-341662,-67.0,1578,0,5757,"trunk per partition pin at 50 um; scan_en and arbiter paths; hold repair at its cap"
+013,2026-12-24,paddlefish,detailed route,-162.5,-266680,-9.5,1578,0,5375,"trunks at 90 um, control decode under the route"
+013,2026-12-24,paddlefish,detailed route,10.6,0,7.4,25,0,5497,"south strip 64 rows, north strip 44 rows, HB cells for hold, partitions 25 ps behind"
+013,2026-12-24,paddlefish,detailed route,-8.4,-48,-11.0,,0,5464,"a buffer on every input port; sign-off: 1,268 loops from delay-cell port buffers"
+013,2026-12-24,paddlefish,detailed route,-22.8,-2404,6.6,,0,5490,"port buffers plain, second hold pass at 30%; sign-off slack +22.4 / +2.4 ps"
+014,2026-12-24,lane,sign-off,88.4,0,4.4,,0,5213,"SIGNOFF PASS, 27 checks"
+014,2026-12-24,route,sign-off,49.1,0,11.9,,0,2261,"SIGNOFF PASS, 27 checks; drop 0.45%"
+014,2026-12-24,paddlefish,sign-off,22.4,0,2.4,,248,5490,"FAIL drc (M4.W.3 over the route's VRF table) and an exception matching no path; 26 pass"
+015,2026-12-24,all,own checks,-19.5,,-0.6,,,,"flat timing on one port path; skew 110.7 ps at SS, 36.5 at FF; insertion 589.1 ps; budgets pass"

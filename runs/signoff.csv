@@ -13,6 +13,21 @@ lane,setup_slack_ns,0.088418
 lane,synth_cells,20965
 lane,timed_endpoints,37788
 lane,wire_length_um,252412
+paddlefish,bench_latency_cycles,40
+paddlefish,bench_packet_rate_gpps,1
+paddlefish,cell_area_um2,5490.36
+paddlefish,core_area_um2,138322
+paddlefish,die_area_um2,140229
+paddlefish,excepted_endpoints,368
+paddlefish,exceptions,17
+paddlefish,hold_slack_ns,0.002354
+paddlefish,max_delays_ns,1
+paddlefish,period_ns,1
+paddlefish,power_mw,7.55733
+paddlefish,setup_slack_ns,0.022417
+paddlefish,synth_cells,17739
+paddlefish,timed_endpoints,34460
+paddlefish,wire_length_um,403096
 route,bench_latency_cycles,40
 route,bench_packet_rate_gpps,1
 route,cell_area_um2,2261.26
