@@ -308,24 +308,25 @@ Cycle 0 is the cycle in which the top's ingress port register takes beat 3, with
 the beats arriving back to back. The cap from that edge to the edge after which
 ``out<i>_valid`` presents the packet is 48 cycles, without contention. The plan:
 
-==============================================================  =======
-Step                                                            Cycle
-==============================================================  =======
-session set from the TEID hash (beat 1)                         0
-beat 3 in the lane input register                               1
-session read, way compare, rule 0 address                       2
-rules 0 to 3 read and registered                                4 to 7
-match, precedence select, lane request register                 8
-top request register                                            9
-top arbiter register                                            10
-route port register                                             11
-VRF and level-1 bitmap addresses                                12
-four levels at six cycles, result select, route output register 36
-top steering register                                           37
-lane response register                                          38
-result with the header read ahead, lane egress register         39
-top egress port register                                        40
-==============================================================  =======
+================================================================  =======
+Step                                                              Cycle
+================================================================  =======
+session set from the TEID hash (beat 1)                           0
+beat 3 in the lane input register                                 1
+session read, way compare, rule 0 address                         2
+rules 0 to 3 read and registered                                  4 to 7
+match, precedence select, lane request register                   8
+top request register                                              9
+top arbiter register                                              10
+route port register                                               11
+VRF and level-1 bitmap addresses                                  12
+four levels at six cycles, result select, route output register   36
+top steering register                                             37
+lane response register                                            38
+result with the header read ahead, lane egress register           39
+top egress port register                                          40
+================================================================  =======
+
 
 The extension walk and the inner field extraction run on the second header
 register while the rules are read and deliver the inner fields by cycle 6. Two

@@ -33,22 +33,22 @@ next layout. The false path is now applied only where the layout flow's
 environment is set, so sign-off no longer sees it; the layout's constraints are
 unchanged by that.
 
-================================  ===============  ===============  ===============
-Figure (sign-off)                 Lane             Route            Top
-================================  ===============  ===============  ===============
-Setup slack, SS / FF              +88.4 / +203.4   +49.1 / +171.6   +22.4 / +154.8
-Hold slack, SS / TT / FF          +12.2/+7.3/+4.4  +31.9/+22.9/+11.9 +27.3/+10.0/+2.4
-Mean clock arrival, SS            306.8 ps         319.2 ps         464.6 ps
-Registers at the ports vs mean    26.9 ps          23.2 ps          17.7 ps
-Clock slew at registers           25.6 ps          25.9 ps          33.0 ps
-Static drop                       0.17%            0.45%            0.51%
-Power                             36.0 mW          51.8 mW          7.6 mW (own)
-Cell area                         5,213 um2        2,261 um2        5,490 um2
-Utilization                       53.9%            51.4%            n/a
-Router / DRC violations           0 / 0            0 / 0            0 / 248
-Mutants caught, all / control     96.7% / 85%      93.3% / 90%      96.7% / 90%
-Lines / branches covered          100% / 100%      100% / 100%      99.4% / 99.1%
-================================  ===============  ===============  ===============
+================================  =================  ==================  =================
+Figure (sign-off)                 Lane               Route               Top
+================================  =================  ==================  =================
+Setup slack, SS / FF              +88.4 / +203.4     +49.1 / +171.6      +22.4 / +154.8
+Hold slack, SS / TT / FF          +12.2/+7.3/+4.4    +31.9/+22.9/+11.9   +27.3/+10.0/+2.4
+Mean clock arrival, SS            306.8 ps           319.2 ps            464.6 ps
+Registers at the ports vs mean    26.9 ps            23.2 ps             17.7 ps
+Clock slew at registers           25.6 ps            25.9 ps             33.0 ps
+Static drop                       0.17%              0.45%               0.51%
+Power                             36.0 mW            51.8 mW             7.6 mW (own)
+Cell area                         5,213 um2          2,261 um2           5,490 um2
+Utilization                       53.9%              51.4%               n/a
+Router / DRC violations           0 / 0              0 / 0               0 / 248
+Mutants caught, all / control     96.7% / 85%        93.3% / 90%         96.7% / 90%
+Lines / branches covered          100% / 100%        100% / 100%         99.4% / 99.1%
+================================  =================  ==================  =================
 
 Slacks are in ps. The top is timed against the partitions' Liberty views; run
 015 gives flat timing across the three levels. The top's drop is fed at the
