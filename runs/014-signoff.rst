@@ -31,7 +31,8 @@ clock's scan flops; sign-off's modes hold ``scan_en``, so it matches no path
 there. The DRC markers stand in ``signoff/pending`` with their fix, for the
 next layout. The false path is now applied only where the layout flow's
 environment is set, so sign-off no longer sees it; the layout's constraints are
-unchanged by that.
+unchanged by that. ``--only exceptions`` on the same layout then passed (3 of 3
+items, 16 exceptions).
 
 ================================  =================  ==================  =================
 Figure (sign-off)                 Lane               Route               Top
