@@ -25,3 +25,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline fixed at RTL freeze: 120.528 x 175.23 um at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 21121

@@ -72,3 +72,8 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 48
+
+# outline fixed at RTL freeze: 678.024 x 206.82 um, five partitions in a row with 10.8 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 140229
