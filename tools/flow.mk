@@ -64,10 +64,10 @@ build/%/synth.v: tools/synth.tcl constraints/%.sdc designs/%.json $$(call rtl_fi
 
 # the netlist and its constraints enter the flow as its synthesis results
 define flow_input
-$(call results,$(1))/1_2_yosys.v: build/$(1)/synth.v constraints/$(1).sdc
+$(call results,$(1))/1_2_yosys.v: build/$(1)/synth.v constraints/$(1).sdc $(wildcard constraints/$(1)_flow.sdc)
 	mkdir -p $$(@D)
 	cp build/$(1)/synth.v $$@
-	cp constraints/$(1).sdc $$(@D)/1_2_yosys.sdc
+	cp $(or $(wildcard constraints/$(1)_flow.sdc),constraints/$(1).sdc) $$(@D)/1_2_yosys.sdc
 	rm -f $$(@D)/1_synth.odb
 endef
 $(foreach level,lane route paddlefish,$(eval $(call flow_input,$(level))))
@@ -142,8 +142,8 @@ slow_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(
 	$(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_64x256 fakeram7_64x28,$(lib_dir)/$(macro).lib)
 eqcheck_dir = $(realpath build)/lane/eqcheck
 
-.PHONY: eqcheck-lane
-eqcheck-lane: global-place-lane
+.PHONY: equivalence-lane
+equivalence-lane: global-place-lane
 	rm -rf $(eqcheck_dir) && mkdir -p $(eqcheck_dir)/reference $(eqcheck_dir)/layout
 	$(GATESYN) ref --top lane $(addprefix --lib ,$(slow_libs)) --remove-port scan_out \
 	  --findings $(eqcheck_dir)/reference/findings.txt -o $(eqcheck_dir)/reference/lane.v $(call rtl_files,lane) \
