@@ -56,13 +56,6 @@ set_output_delay {*}$fabric -min 0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdat
 # may take the whole period
 set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
-# scan_en also reaches the fabric clock's scan flops, where the bound between the clocks leaves out the fabric clock's
-# tree but not the core clock's latency at the reference register; it switches between shift and capture only with the
-# clocks slowed for test, so that crossing takes no functional bound. Only the layout flow, which leaves scan_en free,
-# has such a path: sign-off holds scan_en in every mode.
-if {[info exists ::env(FLOW_SDC_FILE)]} {
-  set_false_path -setup -from [get_ports {scan_en test_mode}] -to [get_clocks fabric_clk]
-}
 
 # scan chains carry data only while shifting, which the shift mode times at 10 ns; here they are timed at the functional
 # clocks with 200 ps outside, so that their shift paths get hold repair and a chain's end in a far partition can reach

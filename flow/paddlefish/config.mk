@@ -2,7 +2,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 export DESIGN_NAME = paddlefish
 export DESIGN_NICKNAME = paddlefish
-export SDC_FILE = $(PROJECT_DIR)/constraints/paddlefish.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/paddlefish_flow.sdc
 
 # partitions routed and abstracted at their own level
 PARTITIONS = lane route

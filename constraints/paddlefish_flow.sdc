@@ -1,0 +1,9 @@
+# the layout flow's merged view: the functional constraints, with scan_en and test_mode left free so that shift paths
+# get hold repair
+source $::env(PROJECT_DIR)/constraints/paddlefish.sdc
+
+# scan_en also reaches the fabric clock's scan flops, where the bound between the clocks leaves out the fabric clock's
+# tree but not the core clock's latency at the reference register; it switches between shift and capture only with the
+# clocks slowed for test, so that crossing takes no functional bound. Sign-off's modes hold scan_en, so only this view
+# has such a path.
+set_false_path -setup -from [get_ports {scan_en test_mode}] -to [get_clocks fabric_clk]
