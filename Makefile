@@ -77,11 +77,12 @@ include ci.mk
 signoff: $(addprefix finish-,$(LEVELS))
 	status=0; \
 	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml || status=1; done; \
+	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 # the project's own checks, each going on past the failures of the others
-OWN_CHECKS = flat-timing clock-arrival layout-budgets control-x scan-shift own-checks-cases
+OWN_CHECKS = flat-timing clock-arrival layout-budgets control-x scan-shift check-views own-checks-cases
 .PHONY: own-checks
 own-checks:
 	status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
@@ -94,10 +95,11 @@ asap7_lef = $(FLOW_HOME)/platforms/asap7/lef
 memories = fakeram_256x64 fakeram_256x128 fakeram7_64x256 fakeram7_64x28
 verdict = grep -E '^(PASS|FAIL|$(2))' $(1) || tail -5 $(1)
 
-# each level's final netlist and parasitics: sign-off's own extraction where it has run, else the flow's
+# each level's final netlist and parasitics: sign-off's own extraction where it has run on this layout, else the flow's
 signoff_spef = build/signoff/$(1)/parasitics/$(2).spef
-final_spef = $(or $(wildcard $(call signoff_spef,$(1),$(2))),$(call results,$(1))/6_final.spef)
-final_netlist = $(if $(wildcard $(call signoff_spef,$(1),SS)),build/signoff/$(1)/layout/final.v,$(call results,$(1))/6_final.v)
+signoff_current = $(shell [ $(call signoff_spef,$(1),SS) -nt build/$(1)/final.def ] && echo yes)
+final_spef = $(if $(call signoff_current,$(1)),$(call signoff_spef,$(1),$(2)),$(call results,$(1))/6_final.spef)
+final_netlist = $(if $(call signoff_current,$(1)),build/signoff/$(1)/layout/final.v,$(call results,$(1))/6_final.v)
 $(foreach level,$(LEVELS),$(eval FINAL_NETLIST_$(level) ?= $$(call final_netlist,$(level))))
 $(foreach level,$(LEVELS),$(foreach corner,SS FF,$(eval FINAL_SPEF_$(level)_$(corner) ?= $$(call final_spef,$(level),$(corner)))))
 $(foreach level,$(LEVELS),$(eval FINAL_DEF_$(level) ?= build/$(level)/final.def))
@@ -209,4 +211,8 @@ own-checks-cases:
 	sed -f tests/cases/scan_enable_tied.sed $(FINAL_NETLIST_lane) > $(own_dir)/cases/lane.v
 	$(call scan_shift,lane,$(own_dir)/cases/lane.v,$(own_dir)/cases/scan) > $(own_dir)/cases/scan_shift.txt; \
 	  cat $(own_dir)/cases/scan_shift.txt; grep -q '^FAIL chain-[0-9]* shift' $(own_dir)/cases/scan_shift.txt
+	$(MAKE) --no-print-directory check-views-case
 	@echo "own-checks-cases: every bad input was refused"
+
+# hand-off views and their own check
+include views.mk

@@ -33,13 +33,29 @@ Budgets count from the mean clock arrival at the partition's registers. The
 clock plan keeps registers on the two sides of a boundary within about 30 ps of
 each other, and that skew comes out of the top's 330 ps.
 
-=================================  ==================  ===================
-Ports                              Functional mode     Shift mode
-=================================  ==================  ===================
-data, control, configuration,      650 ps in and out,  2.0 ns in and out,
-scan chains, registered reset      0 minimum           0 minimum
-``scan_en``, ``test_mode``         400 ps in           2.0 ns in
-=================================  ==================  ===================
+The partitions' SDC views set the budgets below on each port group. An entry
+gives the minimum and the maximum external delay in ps, and n/a marks a group
+with no port in that direction. The hand-off check compares this table with the
+SDC views line for line, so neither can change alone.
+
+=========  ==============  ===========================  =============  ==============  ========  =========
+Partition  Group           Ports                        Functional in  Functional out  Shift in  Shift out
+=========  ==============  ===========================  =============  ==============  ========  =========
+lane       ingress         ``in_*``                     0 / 650        0 / 650         0 / 2000  0 / 2000
+lane       egress          ``out_*``                    0 / 650        0 / 650         0 / 2000  0 / 2000
+lane       route request   ``rreq_*``                   0 / 650        0 / 650         0 / 2000  0 / 2000
+lane       route response  ``rrsp_*``                   0 / 650        n/a             0 / 2000  n/a
+lane       configuration   ``cfg_*``                    0 / 650        0 / 650         0 / 2000  0 / 2000
+lane       reset           ``core_rst_n``               0 / 650        n/a             0 / 2000  n/a
+lane       scan chains     ``scan_in*``, ``scan_out*``  0 / 650        0 / 650         0 / 2000  0 / 2000
+lane       scan control    ``scan_en``, ``test_mode``   0 / 400        n/a             0 / 2000  n/a
+route      route request   ``req_*``                    0 / 650        n/a             0 / 2000  n/a
+route      route response  ``rsp_*``                    n/a            0 / 650         n/a       0 / 2000
+route      configuration   ``cfg_*``                    0 / 650        0 / 650         0 / 2000  0 / 2000
+route      reset           ``core_rst_n``               0 / 650        n/a             0 / 2000  n/a
+route      scan chains     ``scan_in*``, ``scan_out*``  0 / 650        0 / 650         0 / 2000  0 / 2000
+route      scan control    ``scan_en``, ``test_mode``   0 / 400        n/a             0 / 2000  n/a
+=========  ==============  ===========================  =============  ==============  ========  =========
 
 ``scan_en`` and ``test_mode`` are constant in functional mode, and sign-off
 holds both by case analysis in each mode. The flow times one constraint set
@@ -82,8 +98,62 @@ clock and ``scan_en`` and ``test_mode`` are high.
 Views
 -----
 
-Each partition is handed over as an abstract LEF with its supply pins on M6, a
-Liberty view for each corner written in a timer session of its own from an SDC
-without board drivers, its netlist, SPEF and SDC. The views of the placed
-partitions rest on ideal clocks and are estimates until the routed views
-replace them.
+Every level is handed over from its routed layout as one set of views, the two
+partitions for placement in the top and the top for placement in the chip.
+``make views`` writes them under ``build/views/LEVEL/``, with a manifest that
+gives each file's size, checksum and source.
+
+==================================  ==================================================
+File                                Contents
+==================================  ==================================================
+``LEVEL.gds``                       layout; the top's holds the partitions' layouts
+``LEVEL.lef``                       abstract: outline, pins, and every layer in use
+                                    blocked over the die
+``LEVEL_SS.lib``, ``_TT``, ``_FF``  timing model of the functional mode at each corner
+``LEVEL.v``                         final netlist
+``LEVEL_SS.spef``, ``_FF``          extracted parasitics of the final netlist
+``LEVEL_func.sdc``, ``_shift.sdc``  constraints of each mode, standing alone
+==================================  ==================================================
+
+The SPEF comes from the sign-off extraction where sign-off ran on the same
+layout, and from the layout flow's final extraction otherwise, and the manifest
+says which. The kit has one set of RC rules, so both corners carry the same
+parasitics.
+
+Each SDC view joins the mode's case analysis and the level's constraints, and
+propagates the clocks. Port delays in the project's constraints count from the
+register nearest the mean clock arrival, which a procedure of the sign-off
+installation finds on the loaded layout. The views name that register as the
+reference pin of each clock's port delays instead, so they read the same in any
+timer, and a comment above it gives the clock arrival there and the mean over
+all registers, at SS and at FF. The register is chosen with both corners
+loaded, and at hand-off it lay within 1.5 ps of the mean at each corner in
+every level.
+
+The timing models are written one corner to a session, since with several
+corners loaded the fast model takes the slow clock-to-output times. They are
+written from the functional SDC view without its driving cells, because the
+model would otherwise count the clock port's driver into every arc. The top's
+models contain the partitions through their own models.
+
+The top's GDS is the layout flow's stream, into which it merges the partitions'
+GDS. KLayout confirms, with every hand-off, that each partition's cell in it
+equals the partition's own GDS (shape count, instance count and outline) and is
+placed four times for the lane and once for the route. The kit gives the
+fakeram memories an abstract and a Liberty view only, so every memory is an
+empty cell in every GDS, and chip integration must replace the 33 memories with
+real macros of the same names and pins before DRC, LVS or fill. Figures that
+rest on the memories' typical-only timing are estimates.
+
+``make check-views`` loads each level's views, and nothing else but the kit, into
+a fresh timer session for each mode at SS and at FF, the top with the
+partitions' models and abstracts. A level passes when its abstract and its
+timing model carry exactly the netlist's ports, the SDC reads without a
+warning, every net with loads has parasitics, the clock reference of the SDC
+is found at the written arrival, and no endpoint is unconstrained. The timer
+counts the first stages of the two reset synchronizers as unconstrained,
+because only the asynchronous reset ports reach them. They pass because their
+path carries the set_max_delay bound of the top's constraints. The worst setup
+and hold paths are reported for the record, since sign-off judges the slack. ``make check-views-case`` shows
+the check failing on the lane's views without their SPEF, and the budget
+comparison failing on an egress output delay moved to 600 ps.
