@@ -31,6 +31,8 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export FLOW_SDC_FILE = $(SDC_FILE)
+# the final report times the functional mode as sign-off does
+export SIGNOFF_SDC_FILES = $(PROJECT_DIR)/constraints/mode_func.sdc $(PROJECT_DIR)/constraints/$(DESIGN_NAME).sdc
 export HOLD_SLACK_MARGIN = 10
 # both partitions reach their registers at this mean insertion delay at SS (ps), that of the lane's own tree
 export PARTITION_INSERTION = 330
@@ -40,3 +42,6 @@ export CLOCK_INSERTION_TARGET = $(PARTITION_INSERTION)
 export MIN_ROUTING_LAYER = M2
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# finishing
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl

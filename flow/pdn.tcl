@@ -24,9 +24,10 @@ add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -of
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
-# the VRF table draws the most current for its size, and its vias to M6 held 0.6% of drop with narrow straps: its M5
-# straps are wider than M6's, for more cuts at each crossing
+# the VRF table draws the most current for its size (5.3 mW in 14.6 x 6 um), and its vias to M6 held 0.6% of drop at
+# the macros' strap pitch: its M5 straps stand twice as dense, so that each M6 strap over it meets twice the cuts. The
+# straps keep the macros' width, since wider ones draw M4 via shapes that break the deck's width rule on the pin bars.
 define_pdn_grid -name vrf_macro -voltage_domains CORE -macro -cells fakeram7_64x28 -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid vrf_macro -layer M5 -width 0.312 -spacing 0.096 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid vrf_macro -layer M5 -width 0.12 -spacing 0.072 -pitch 0.54 -offset 0.3
 add_pdn_connect -grid vrf_macro -layers {M4 M5}
 add_pdn_connect -grid vrf_macro -layers {M5 M6}

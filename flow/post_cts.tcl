@@ -8,24 +8,28 @@ proc driver_of {net} {
   }
 }
 
-# slow-corner arrival of the clock's rising edge at a pin, midway between early and late; empty where the pin sees it
-# inverted
-proc slow_arrival {pin} {
-  with_output_to_variable text { report_arrival -scene slow -digits 1 $pin }
+# arrival of the clock's rising edge at a pin at one corner, midway between early and late; empty where the pin sees
+# it inverted
+proc corner_arrival {corner pin} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 1 $pin }
   if {![regexp {r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
     return ""
   }
   expr {($early + $late) / 2}
 }
 
-# a partition's own mean clock insertion at SS, from the final report of its layout
-proc partition_insertion {master} {
+proc slow_arrival {pin} {
+  corner_arrival slow $pin
+}
+
+# a partition's own mean clock insertion at one corner, from the final report of its layout
+proc partition_insertion {master corner} {
   set report $::env(PROJECT_DIR)/build/$master/final_timing.txt
   set handle [open $report]
   set text [read $handle]
   close $handle
-  if {![regexp {slow\s+clock mean ([\d.]+)} $text -> mean]} {
-    utl::error FLW 17 "$report gives no clock mean at SS"
+  if {![regexp "$corner\\s+clock mean (\[\\d.\]+)" $text -> mean]} {
+    utl::error FLW 17 "$report gives no clock mean at $corner"
   }
   return $mean
 }
@@ -33,6 +37,7 @@ proc partition_insertion {master} {
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 source /opt/signoff/sdc.tcl
+source $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 set mean [mean_clock_arrival core_clk slow]
 
@@ -40,19 +45,34 @@ set port [$block findBTerm core_clk]
 lassign [$port getFirstPinLocation] - port_x port_y
 set port_x [ord::dbu_to_microns $port_x]
 set root_y [expr {[ord::dbu_to_microns $port_y] + 2}]
+set root_net [$port getNet]
 # a tree short of its level's insertion target waits at its root; the top's also waits for the latest partition
 set target $::env(CLOCK_INSERTION_TARGET)
 set trunks {}
 set trunk_cells {}
+proc latest_partition {} {
+  return -inf
+}
 if {$::env(DESIGN_NAME) eq "paddlefish"} {
+  # the board's BUFx2 drives the clock port, and its slew follows every load on the port's net: a buffer beside the
+  # port takes that net alone, so that the root's and the trunks' later cells leave the measured tree as it was
+  set loads [lmap iterm [$root_net getITerms] { sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+  set root_buffer [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $loads -location [list $port_x $root_y] \
+    -buffer_name clock_root_buffer -net_name clock_root]
+  set root_net [[[ord::get_db_block] findInst [get_full_name $root_buffer]] findITerm Y]
+  set root_net [$root_net getNet]
+  set_dont_touch $root_buffer
+  detailed_placement
+  estimate_parasitics -placement
   source $::env(FLOW_DIR)/paddlefish/port_buffers.tcl
   source $::env(FLOW_DIR)/paddlefish/trunks.tcl
 }
 set heads [lmap trunk $trunks { lindex $trunk 2 }]
 set mean [mean_clock_arrival core_clk slow]
 set step 0
-while {$mean < $target - 8 && $step < 16} {
-  set loads [lmap iterm [[$port getNet] getITerms] {
+while {($mean < $target - 8 || [latest_partition] > 4) && $step < 16} {
+  set loads [lmap iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
     set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     if {$pin in $heads} continue
     set pin

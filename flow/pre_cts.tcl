@@ -1,4 +1,5 @@
-# clock wires estimated on M5, where the tree runs, in place of the platform's figure for thin layers
+# clock wires on M5, where the tree runs, for the tree builder; the placement estimate that post_cts.tcl balances with
+# takes each layer's own figure and does not read this
 set_wire_rc -clock -layer M5
 
 # memories and partitions leave the clock net while the tree is built: the builder would give memories a macro tree of

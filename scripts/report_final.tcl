@@ -9,7 +9,9 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+foreach sdc $::env(SIGNOFF_SDC_FILES) {
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 
 # slack at each corner, on the extracted wires of each

@@ -1,8 +1,13 @@
-# each trunk waits at its head until the partition's registers come the lag after the top's mean at SS
+set means [top_means]
+
+# each trunk waits at its head until its partition's offsets at SS and FF add up to the aim; a delay buffer adds about
+# 22 ps to their sum, and the measured gain of each sets the next
 foreach trunk $trunks {
   lassign $trunk name pin head insertion
   set step 0
-  while {[slow_arrival $pin] + $insertion < $mean + $partition_lag - 6 && $step < 12} {
+  set gain 22.0
+  lassign [partition_offsets $trunk $means] slow fast
+  while {$slow + $fast + $gain / 2 < $::partition_aim && $step < 16} {
     set delay [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $head \
       -location [list $port_x [expr {$trunk_y + 3.0}]] -buffer_name ${name}_trunk_delay_$step \
       -net_name ${name}_trunk_delay_$step]
@@ -10,11 +15,15 @@ foreach trunk $trunks {
     set head [sta::find_pin [get_full_name $delay]/A]
     detailed_placement
     estimate_parasitics -placement
+    set before [expr {$slow + $fast}]
+    lassign [partition_offsets $trunk $means] slow fast
+    set gain [expr {max(4.0, $slow + $fast - $before)}]
     incr step
   }
-  set offset [expr {[slow_arrival $pin] + $insertion - $mean}]
-  utl::info FLW 18 "$name registers [format %+.1f $offset] ps from the top's mean at SS after $step delay buffers"
+  utl::info FLW 18 "$name registers [format %+.1f $slow] ps at SS and [format %+.1f $fast] ps at FF from the top's mean\
+    after $step delay buffers"
 }
+utl::info FLW 19 "top registers' mean clock arrival [format %.1f/%.1f {*}[top_means]] ps at SS/FF"
 
 # the repairs that follow keep the trunks as built
 foreach cell $trunk_cells {

@@ -11,7 +11,7 @@ foreach iterm $::held_clock_pins {
   lassign [$iterm getAvgXY] - x y
   set x [ord::dbu_to_microns $x]
   set y [ord::dbu_to_microns $y]
-  $iterm connect [$port getNet]
+  $iterm connect $root_net
   set load $pin
   set stops [list [list $x [expr {$y - 3.0}]]]
   set legs [expr {int(ceil(abs($x - $port_x) / $trunk_pitch))}]
@@ -27,19 +27,43 @@ foreach iterm $::held_clock_pins {
     incr stage
   }
   set master [[$inst getMaster] getName]
-  set insertion [partition_insertion $master]
+  set insertion [list [partition_insertion $master slow] [partition_insertion $master fast]]
   lappend trunks [list $name $pin $load $insertion]
-  utl::info FLW 16 "$name: trunk of $stage repeaters, partition insertion [format %.1f $insertion] ps at SS"
+  utl::info FLW 16 "$name: trunk of $stage repeaters, partition insertion [format %.1f/%.1f {*}$insertion] ps at SS/FF"
 }
 if {[llength $trunks]} {
   detailed_placement
   estimate_parasitics -placement
 }
 
-# a partition's registers are aimed 25 ps after the top's mean at SS: its compact tree is relatively faster at FF than
-# the top's long one, and came 35 ps ahead there when balanced at SS; the top's root waits for the latest of them
-set partition_lag 25.0
-foreach trunk $trunks {
+set ::partition_trunks $trunks
+
+# a partition's registers against the top's mean at SS and at FF; its compact tree is cell-bound and gains 1.79 times
+# from SS to FF, the top's long tree and the trunks about 1.57 times, so a partition balanced at one corner misses at
+# the other: each is aimed so that its two offsets are equal and opposite
+proc top_means {} {
+  set found [::clock_arrival::sinks core_clk]
+  lmap corner {slow fast} { ::clock_arrival::mean [dict get $found $corner] }
+}
+
+proc partition_offsets {trunk means} {
   lassign $trunk name pin head insertion
-  set target [expr {max($target, [slow_arrival $pin] + $insertion - $partition_lag)}]
+  lmap corner {slow fast} inserted $insertion mean $means {
+    expr {[corner_arrival $corner $pin] + $inserted - $mean}
+  }
+}
+
+# the placement estimate of the top's long wires, against the routed and extracted layout, puts the partitions about
+# 15 ps early at SS and 10 ps at FF: the sum of their two offsets is aimed at -25 ps, so that they balance once routed
+set ::partition_aim -25.0
+
+# the top's root waits while a partition, on its bare trunk, comes later than that aim
+proc latest_partition {} {
+  set latest -inf
+  set means [top_means]
+  foreach trunk $::partition_trunks {
+    lassign [partition_offsets $trunk $means] slow fast
+    set latest [expr {max($latest, ($slow + $fast - $::partition_aim) / 2)}]
+  }
+  return $latest
 }

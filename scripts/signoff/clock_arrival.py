@@ -76,16 +76,20 @@ with open(args.excerpt, "w") as handle:
     handle.write("\n".join(lines) + "\n")
 print("\n".join(lines))
 
-# insertion to every flop and memory clock pin, skew over the flops of both levels
+# insertion and skew over every sink of both levels: each flop and each memory clock pin
 for corner in names:
     arrivals = corners[corner]
     sinks = {key: value for key, value in arrivals.items() if key[1] != "port"}
     latest = max(sinks, key=sinks.get)
+    earliest = min(sinks, key=sinks.get)
     report(sinks[latest] <= INSERTION_LIMIT_PS, f"insertion {corner}",
-           f"{sinks[latest]:.1f} ps at {latest[2]}, at most {INSERTION_LIMIT_PS:.0f}")
-    flops = [value for key, value in arrivals.items() if key[1] == "flop"]
-    skew = max(flops) - min(flops)
+           f"{sinks[latest]:.1f} ps at {latest[2]}, at most {INSERTION_LIMIT_PS:.0f} "
+           f"(margin {INSERTION_LIMIT_PS - sinks[latest]:.1f})")
+    skew = sinks[latest] - sinks[earliest]
+    memories = sum(1 for key in sinks if key[1] == "sram")
     report(skew <= SKEW_LIMIT_PS, f"skew {corner}",
-           f"{skew:.1f} ps over {len(flops)} flops ({min(flops):.1f} to {max(flops):.1f}), at most {SKEW_LIMIT_PS:.0f}")
+           f"{skew:.1f} ps over {len(sinks) - memories} flops and {memories} memory clock pins "
+           f"({sinks[earliest]:.1f} at {earliest[2]} to {sinks[latest]:.1f} at {latest[2]}), "
+           f"at most {SKEW_LIMIT_PS:.0f} (margin {SKEW_LIMIT_PS - skew:.1f})")
 
 finish()

@@ -1,0 +1,97 @@
+# hold ECO on the routed top: the repairs before routing time the top's long clock wires from estimates, and the few
+# registers that chip inputs reach through two gates, with little room either way, can come out of routing short; on
+# extracted wires each gets delay cells at its D pin, where its setup slack allows, and only their nets are routed again
+source $::env(FLOW_DIR)/final_rc.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+# the flow's constraints in the functional mode that sign-off times; the layout's written copy leaves out the derates
+# and board drivers
+source $::env(FLOW_SDC_FILE)
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+# the flow's view already holds the flat margins on the chip ports, so the ECO aims at zero there
+set margin 0.0
+
+set short {}
+foreach pin [all_registers -data_pins] {
+  set hold [get_property $pin slack_min]
+  if {$hold ne "" && $hold < $margin} {
+    lappend short $pin
+  }
+}
+utl::info FLW 20 "[llength $short] register inputs short of hold, worst [format %.1f [sta::worst_slack -min]] ps"
+
+# delay cells with their delay at FF and SS (ps), smallest first; a cell goes in only where the setup slack at SS
+# keeps the margin after it
+set cells {HB1xp67_ASAP7_75t_R 10 22 HB2xp67_ASAP7_75t_R 20 45 HB3xp67_ASAP7_75t_R 27 60 HB4xp67_ASAP7_75t_R 35 80}
+set block [ord::get_db_block]
+set added {}
+foreach pin $short {
+  for {set step 0} {$step < 4} {incr step} {
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if {$hold >= $margin} break
+    set chosen ""
+    foreach {cell fast slow} $cells {
+      if {$setup - $slow < $margin} break
+      set chosen $cell
+      if {$hold + $fast >= $margin} break
+    }
+    if {$chosen eq ""} break
+    set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
+    set name eco_hold_[llength $added]
+    set buffer [insert_buffer -buffer_cell $chosen -load_pins $pin \
+      -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+      -buffer_name $name -net_name ${name}_net]
+    lappend added [$block findInst [get_full_name $buffer]]
+  }
+  utl::info FLW 21 "[get_full_name $pin]: hold [format %.1f [get_property $pin slack_min]] ps, setup\
+    [format %.1f [get_property $pin slack_max]] ps"
+}
+
+# only the new cells move; their nets lose their wires and are routed anew
+if {[llength $added]} {
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  global_route -start_incremental
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set nets {}
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 0
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+utl::info FLW 22 "[llength $added] delay cells; hold [format %.1f [sta::worst_slack -min]] ps, setup\
+  [format %.1f [sta::worst_slack -max]] ps in the flow's view"
+unset_case_analysis [get_ports {scan_en test_mode}]
