@@ -11,7 +11,8 @@ foreach corner $::env(CORNERS) {
 }
 
 # the flow's constraints in the functional mode that sign-off times; the layout's written copy leaves out the derates
-# and board drivers
+# and board drivers, and the ports' budgets count from the built tree only where the tree is declared built
+set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
@@ -26,6 +27,10 @@ foreach pin [all_registers -data_pins] {
   }
 }
 utl::info FLW 20 "[llength $short] register inputs short of hold, worst [format %.1f [sta::worst_slack -min]] ps"
+# more than a few hundred short inputs is a repair gone wrong before routing, not work for an ECO
+if {[llength $short] > 200} {
+  utl::error FLW 23 "[llength $short] register inputs short of hold: too many for the hold ECO"
+}
 
 # delay cells with their delay at FF and SS (ps), smallest first; a cell goes in only where the setup slack at SS
 # keeps the margin after it
