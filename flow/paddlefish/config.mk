@@ -21,6 +21,7 @@ export PDN_TCL = $(FLOW_DIR)/paddlefish/pdn.tcl
 # the top's registers wait at their root for the partitions' registers, each fed by a trunk of its own from the port
 
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/paddlefish/grt_hold.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/paddlefish/hold_eco.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/paddlefish/mesh_rc.tcl
 export SCAN_CHAINS = 10:core_clk 11:fabric_clk

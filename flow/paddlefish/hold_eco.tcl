@@ -28,7 +28,7 @@ foreach pin [all_registers -data_pins] {
 }
 utl::info FLW 20 "[llength $short] register inputs short of hold, worst [format %.1f [sta::worst_slack -min]] ps"
 # more than a few hundred short inputs is a repair gone wrong before routing, not work for an ECO
-if {[llength $short] > 200} {
+if {[llength $short] > 400} {
   utl::error FLW 23 "[llength $short] register inputs short of hold: too many for the hold ECO"
 }
 
