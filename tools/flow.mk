@@ -46,6 +46,7 @@ redo_stale = $(call redo,$(1),2_1_floorplan,flow/common.mk flow/$(1)/config.mk f
 	$(call redo,$(1),3_4_place_resized,flow/drop_guides.tcl flow/place_repair.tcl); \
 	$(call redo,$(1),4_1_cts,flow/pre_cts.tcl flow/post_cts.tcl \
 	  $(if $(filter paddlefish,$(1)),flow/paddlefish/trunks.tcl flow/paddlefish/trunk_delays.tcl flow/paddlefish/port_buffers.tcl)); \
+	$(if $(filter paddlefish,$(1)),$(call redo,$(1),5_1_grt,flow/paddlefish/grt_hold.tcl);) \
 	$(if $(filter paddlefish,$(1)),$(call redo,$(1),5_2_route,flow/paddlefish/hold_eco.tcl);) \
 	$(call redo,$(1),6_final,flow/final_rc.tcl $(if $(filter paddlefish,$(1)),flow/paddlefish/mesh_rc.tcl))
 
