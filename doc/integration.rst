@@ -1,6 +1,13 @@
 Paddlefish-UPF integration notes
 ================================
 
+The block is handed to chip integration as one hard macro, ``paddlefish``, of
+678.024 x 206.82 um. Inside it the lane partition is placed four times and the
+route partition once, each hardened at its own level. The top routes signals up
+to M7 and uses M8 and M9 for its own power mesh, which the chip feeds from bumps
+on M9 (Power plan in :doc:`spec`). What the chip sees at the pins is specified
+in :doc:`interface`.
+
 Partition port budgets
 ----------------------
 
@@ -66,34 +73,254 @@ on the east edge to the far lane in about 400 ps, which leaves each partition
 the scan flops. Every port is driven by ``BUFx2_ASAP7_75t_L`` and loaded with
 5 fF, as at the top.
 
-Clocks and resets
------------------
+Clocks
+------
 
-``core_clk`` (1.0 GHz) and ``fabric_clk`` (500 MHz) are asynchronous to each
-other, and the block synchronizes every crossing itself. ``core_rst_n`` and
-``fabric_rst_n`` may be asserted and released at any time, alone or together,
-and must each be held low for at least 16 fabric cycles (32 ns). After a core
-reset the block is ready for traffic and table accesses once STATUS bit 0 reads
-1, about 270 core cycles after release. A fabric reset alone leaves traffic
-running.
+The chip supplies ``core_clk`` and ``fabric_clk`` as Clocks in :doc:`interface`
+gives them: 1.0 GHz and 500 MHz, asynchronous to each other, and both at the
+100 MHz shift clock in scan shift. The block builds its own trees from each
+clock pin, so the chip's tree ends at the pin.
+
+``core_clk`` enters through a single ``BUFx16f_ASAP7_75t_L`` beside the port,
+which keeps the chip's driver out of the block's tree. Behind it the top's own
+tree and a trunk of its own to each partition clock pin reach every register
+and memory clock pin of both levels, as Clock plan in :doc:`spec` describes.
+Measured on the flat design, with every partition's extracted parasitics:
+
+=================================  ========  ===================  ===================
+Figure                             Limit     SS (run 015)         FF (run 015)
+=================================  ========  ===================  ===================
+insertion, pin to any flop or      600 ps    589.1 ps             338.8 ps
+memory clock pin
+arrival at the flops                         478.5 to 589.1 ps    302.3 to 338.8 ps
+skew across both levels            100 ps    110.7 ps             36.5 ps
+=================================  ========  ===================  ===================
+
+The skew at SS misses its limit by 10.7 ps and is an open item of the design,
+with its cause in Clock plan in :doc:`spec`. These figures rest in part on the
+memories' typical-only timing views and are estimates.
+
+The port budgets count from the mean clock arrival at the block's registers,
+not from the pin (Port timing in :doc:`interface`). A neighbour meets them as
+written when its own registers are clocked at that mean, so the chip's clock
+should reach the ``core_clk`` pin earlier than the neighbours' registers by
+about the block's insertion. The hand-off constraints name the reference register
+and give its arrival at SS and at FF (Views). The timing models carry the
+insertion in their arcs, so a chip timer that uses them sees the block's ports
+as they are.
+
+``fabric_clk`` reaches 156 flops at the west end: the AHB slave, the bridge's
+fabric half and the synchronizers into the fabric clock. Run 015 measured the
+core clock only, so the fabric tree has no measured insertion or skew. Its
+ports' budgets count from its own mean in the same way.
+
+Resets
+------
+
+Both resets are asynchronous and active low. The chip may assert and release
+them in any order, alone or together, and needs no synchronizer of its own for
+either. Each must be held low for at least 16 fabric cycles (32 ns), with both
+clocks running (Resets in :doc:`interface`). No flop has an asynchronous reset,
+so a reset without its clock has no effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 14 36
+
+   * - Reset
+     - Stage
+     - Clock
+     - Acts on
+   * - ``core_rst_n``
+     - two-flop synchronizer ``u_reset.u_core_sync``
+     - core_clk
+     - ingress ready at the ports, the control decode's accept
+   * -
+     - distribution registers, one for the top and one for each partition
+     - core_clk
+     - the top's core logic, the route
+   * -
+     - each lane's own register
+     - core_clk
+     - the lane's logic
+   * -
+     - two-flop synchronizer ``u_bridge.u_core_reset_sync``
+     - fabric_clk
+     - the bridge's fabric half, which then answers ERROR
+   * - ``fabric_rst_n``
+     - two-flop synchronizer ``u_reset.u_fabric_sync``
+     - fabric_clk
+     - the register below
+   * -
+     - distribution register ``ahb_rst_n``
+     - fabric_clk
+     - the AHB slave, the bridge's fabric half
+   * -
+     - two-flop synchronizer ``u_bridge.u_fabric_reset_sync``
+     - core_clk
+     - the bridge's core half
+
+Both the assertion and the release pass the synchronizers, so each takes effect
+a few cycles after the pin changes (Resets in :doc:`interface` counts them). A
+reset must be long enough for the synchronizer of the slower clock to sample it,
+either at its pin or after the other domain's synchronizer: a core reset reaches
+the bridge's fabric half only through ``core_clk`` and two fabric flops. That
+takes at least two fabric cycles. The minimum of 16 fabric cycles covers it with
+margin, and every reset that the bench applies has exactly that length (Reset
+requirements in :doc:`verification`).
+
+After the release of ``core_rst_n``, counted in core cycles from the first edge
+that samples it high:
+
+=====================================================  ===========
+Step                                                   Core cycle
+=====================================================  ===========
+synchronizer output high                               2
+top and route out of reset, route's VRF clear starts   3
+lanes out of reset, session clear starts               4
+session clear done (256 sets in every way)             about 260
+``in<i>_ready`` high, core ready                       about 263
+STATUS bit 0 reads 1                                   two or three fabric cycles later
+=====================================================  ===========
+
+The route's clear takes 64 cycles, and the top counts it done after 128, since
+the route has no ready output. The lanes' clear sets the pace. The bench
+requires both ``in<i>_ready`` and STATUS bit 0 within 300 core cycles.
+
+A core reset alone restarts the data path without disturbing the fabric side,
+and a fabric reset alone restarts the AHB slave without disturbing traffic.
+Headers in flight at a core reset are lost, and the egress side sees no beat of
+them afterwards. The block has no reset-done output: the chip sees the end of a
+core reset as ``in<i>_ready`` rising, and software as STATUS bit 0.
 
 Software
 --------
 
-Tables are written over the AHB-Lite port with word transfers only. Wide
-entries are written word by word, with the last word committing the entry, and
-read with word 0 first. Software writes a session's rules before the session
-entry, children before their parent, and a VRF entry last, as
-:doc:`interface` states. Each route table access costs one request slot, which
-the top makes up by holding one lane's ingress for one packet slot.
+Every table is written and read over the AHB-Lite port with single word
+transfers, as the address map in :doc:`interface` gives it. Bring-up runs in
+this order:
+
+1. Release both resets, then poll STATUS until bit 0 is 1. ID (0x5046_0100) and
+   STATUS answer at any time after the fabric reset. Any other access before
+   bit 0 is 1 gets ERROR.
+2. Write every trie that a VRF in use needs, from the leaves up: the bitmaps and
+   child entries of level 4, then those of levels 3 and 2, then the child
+   entries of level 1, and last the root entry of each VRF, which writes the
+   level-1 bitmap of node ``v`` and the VRF entry ``v`` together.
+3. Write the rules of every list in use, then the session entries that point to
+   them, in each lane that can receive those sessions.
+4. Start traffic.
+
+The rule store, the bitmaps and the child arrays are not cleared by a reset, and
+their content after power-up or a scan test is unknown. A valid session or VRF
+entry must point only to entries that software has written since.
+
+Table programming rules
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Each lane has its own session ways and rule store, and looks up only its
+  own. A session that the packet parser can send to several lanes must be
+  written to each of them.
+- A session's set is the XOR of the four TEID bytes, and software chooses the
+  way. At most ``SESSION_WAYS`` sessions share a set. If two ways hold one TEID,
+  the lowest way wins.
+- Rule list ``L`` holds rules ``4L`` to ``4L+3``, and a session with count field
+  ``c`` uses rules 0 to ``c`` of its list. A list is freed only when no session
+  points to it, because a header may see old and new rules of a list that is
+  rewritten under it.
+- Level-1 node ``v`` is the root of VRF ``v``. The 64 nodes of each of levels 2
+  to 4 and the 256 child entries of each level are allocated by software. The children
+  of a node stand at entries ``base`` to ``base + n - 1`` modulo 256, where
+  ``n`` is the number of bits set in its bitmap, in the order of those bits.
+- A node in use is never changed in place, because a changed bitmap moves the
+  index of every child after the changed bit. Software builds the new node in
+  free entries and then rewrites the one entry that points to it: the parent's
+  child entry, or the root entry at level 1. A child entry's own next hop can be
+  rewritten in place, since the entry is written whole.
+- A VRF is taken out of use by writing its VRF entry with the valid bit clear.
+- A wide entry is written word by word, every other word before the last one,
+  which commits the entry, and read with word 0 first. Each partition has one
+  staging register and one read-holding register, shared by all its tables, so
+  two masters must not write or read wide entries of one partition at the same
+  time.
+
+Table accesses take capacity from the data path. A rule's last-word write or
+word-0 read holds that lane's ingress for one packet slot. Every access to the
+route's region, of any word, takes one route request slot, which the top makes
+up at full load by holding one lane's ingress for one packet slot. At full load
+a root entry thus costs nine packet slots, a bitmap eight, a child entry two and
+a VRF entry one. Session accesses cost nothing.
+
+Error responses
+~~~~~~~~~~~~~~~
+
+=============================================  ==============================================
+ERROR for                                      Software's response
+=============================================  ==============================================
+size other than word, address not aligned,     none: these are faults of the software
+``ahb_haddr[31:20]`` not 0, unmapped
+address, write to a read-only register,
+read of a root entry
+access that needs the core while the core is   poll STATUS until bit 0 is 1, then repeat
+in reset or clears
+either reset during the access                 read the entry back: a write has taken
+                                               effect wholly or not at all. After a core
+                                               reset, session and VRF entries are 0
+=============================================  ==============================================
+
+An ERROR on a word other than the last leaves that word unstaged, so software
+writes the whole entry again. After a core reset software writes the session
+and VRF entries again (root entries where the level-1 bitmap may have changed).
+The rules and the trie nodes keep their content unless a write to them was cut
+off by the reset, in which case that entry holds its old or its new value.
 
 Test
 ----
 
-``scan_in[11:0]`` and ``scan_out[11:0]`` carry twelve chains: two for each lane,
-two for the route partition, one for the top's core clock domain and one for
-its fabric clock domain. In shift mode both clock ports carry the 100 MHz shift
-clock and ``scan_en`` and ``test_mode`` are high.
+The block is full scan, with twelve chains on ``scan_in[11:0]`` and
+``scan_out[11:0]``, whose pins stand on the east edge beside the south strip.
+Scan in :doc:`spec` says how the chains are built, and Test in :doc:`interface`
+gives the ports.
+
+==========  ==========  =================  ======  ========
+Chain       Clock       Level              Flops   Inverts
+==========  ==========  =================  ======  ========
+0, 2, 4, 6  core_clk    lanes 0 to 3       4,413   yes
+1, 3, 5, 7  core_clk    lanes 0 to 3       4,412   no
+8           core_clk    route              1,763   yes
+9           core_clk    route              1,762   no
+10          core_clk    top                7,025   yes
+11          fabric_clk  top                156     no
+==========  ==========  =================  ======  ========
+
+Lane ``i`` carries chains ``2i`` and ``2i+1``. The lengths are those of the
+layouts judged in run 014, 46,006 flops in all, which run 015's shift
+simulation passed through every chain. A chain inverts when its length is odd,
+because every stage shifts through the flop's inverted output. A partition's
+chains pass through the top with no flop of the top in them.
+
+To shift, hold ``test_mode`` and ``scan_en`` at 1 and run both clocks at
+100 MHz. The constraints of that mode give the scan ports 2 ns outside a
+10 ns period. All chains shift in parallel, and the top's core chain sets the
+length of a load: 7,025 cycles, 70.25 us. ``test_mode`` and ``scan_en`` must be
+0 in functional mode, and both are static there.
+
+Capture is not a constrained mode. A capture at the shift frequency with
+``test_mode`` high clocks every register through open clock gates, on the
+functional data paths and the tree as built, whose hold is timed in the
+functional mode (run 015 left one port path 0.6 ps short at FF). At-speed
+capture has not been analysed. Paths between the two
+clock domains pass only through synchronizers and have no hold analysis in
+any mode, so a pattern should capture the two domains in separate cycles, or
+mask the synchronizers' first stages. The reset pins act as data into their
+synchronizers in capture and should be held high unless a pattern means to
+test them.
+
+The memories have no BIST, no bypass and no test model, so ATPG treats them as
+black boxes.
+Their inputs come from scan flops, so shifting writes arbitrary data into them.
+After a scan test, the chip applies a core reset, and software writes every
+table again before traffic.
 
 Views
 -----

@@ -11,29 +11,42 @@ the route request arbiter, the response steering, an AHB-Lite slave on the
 fabric clock and the control decode. The subsystem accepts one header every
 four cycles on each lane, 1 Gpps at 1.0 GHz.
 
-The block is built in ASAP7 at 1.0 GHz as a two-level hierarchy. The ports and
-registers, and the outcome wherever two requests meet, are specified in
-:doc:`interface`. This document gives the function, the formats and the
-implementation plan.
+The block is built in ASAP7 at 1.0 GHz as a two-level hierarchy. What software
+and the neighbouring blocks see at the ports and registers, and the outcome
+wherever two requests meet, is specified in :doc:`interface`.
 
 Levels
 ------
 
-=========  ================  ==========================  =============  ======
-Level      Module            Instances                   Planned cells  SRAMs
-=========  ================  ==========================  =============  ======
-lane       ``lane``          ``u_lane0`` to ``u_lane3``  24,000         6
-route      ``route``         ``u_route``                 20,000         9
-top        ``paddlefish``                                10,000 own     0
-=========  ================  ==========================  =============  ======
+=========  ================  ==========================  =======  =========  ======
+Level      Module            Instances                   Planned  Run 001    SRAMs
+=========  ================  ==========================  =======  =========  ======
+lane       ``lane``          ``u_lane0`` to ``u_lane3``  24,000   20,971     6
+route      ``route``         ``u_route``                 20,000   11,140     9
+top        ``paddlefish``                                10,000   17,563     0
+=========  ================  ==========================  =======  =========  ======
+
+Cell counts are for one instance, and at the top for its own cells only. The
+first synthesis (run 001) came to 112,587 cells with four lanes, against the
+planned 126,000. The route came to about half its plan, because its trie levels
+are narrow datapaths around their memories. The top came to 1.75 times its plan,
+because its eight port registers and their skid registers take about 9,400
+cells: each port carries 257 to 321 bits, and ASAP7 flops have an inverted
+output only. Neither level was padded or cut. The layout flow swaps every
+flop for its scan twin: 8,825 in each lane, 3,525 in the route and 7,181 at the
+top, 46,006 in all (run 015).
 
 The lanes are one hardened block placed four times. Lanes 2 and 3 are mirrored
 (MY), so that the route interface of every lane faces the route partition.
 
 The parameter ``SESSION_WAYS`` of ``lane`` sets the number of session ways. Its
 value is 4 (the package constant ``paddlefish_pkg::SESSION_WAYS``), giving 33
-SRAM macros, and values from 2 to 6 are legal. Each way adds one 256x64 macro
-and about 250 cells to a lane. The header rate does not depend on it.
+SRAM macros, and the RTL accepts values from 2 to 6. Each way adds one 256x64
+macro to a lane but hardly changes its cell count: a lane synthesized with 2
+and with 6 ways gave 21,034 and 21,260 cells (run 001), about 57 cells a way.
+The value 4 is the one nearest both the planned size and the planned 33 macros.
+The lane's way column holds at most four ways (see Lane under Floorplan), so a
+larger value needs a new lane floorplan. The header rate does not depend on it.
 
 Header processing
 -----------------
@@ -62,8 +75,12 @@ Outer header checks
 ~~~~~~~~~~~~~~~~~~~
 
 The window starts with an outer IPv4 header without options, a UDP header and a
-GTP-U header. The checks below are made in this order, and the first that fails
-gives the exception code. Offsets are window byte numbers.
+GTP-U header. The first check that fails gives the exception code. Codes 1 to 4
+are checked in the order of the table. Codes 5 to 7 come from the extension
+header walk below, by the step at which it stops, so that a fifth header of
+length 0 is EXT_CHAIN. Code 8 is checked on the inner header that the walk
+finds, and codes 9 to 11 on the session and rule lookups. Offsets are window
+byte numbers.
 
 =====================  ======================================================
 Exception              Condition
@@ -275,13 +292,15 @@ Ordering and rate
 
 Headers leave each lane in the order in which they entered it, one egress beat
 each. Lanes are independent. Each lane takes one beat a cycle while
-``in<i>_ready`` is high, so one header every four cycles. It lowers
-``in<i>_ready`` while it is in reset or clearing, while its header buffer (64
-entries) is full, while it holds no free request credit, for at least one packet
-slot around each rule-store access and until that access is done, and when the
-top holds the lane for a route table slot (see Route table accesses). With
-egress held, a lane takes 65 headers: 64 in the buffer and one in the egress
-register.
+``in<i>_ready`` is high, so one header every four cycles. The lane lowers its
+``in_ready`` while it is in reset or clearing, while its header buffer (64
+entries) is full, while it holds no free request credit, and for at least one
+packet slot around each rule-store access and until that access is done. The
+top's ingress port also holds the lane for one packet slot after a route table
+slot (see Route table accesses). With egress held, a lane takes at most 65
+headers: 64 in the buffer and one in the egress register. It counts beats still
+waiting in its input registers against the buffer room, so it can stop a header
+or two short of that.
 
 Each buffer slot has a record of the packet's result fields and a response
 entry in flops beside the buffer macro. The next header to leave and its record
@@ -354,8 +373,11 @@ memory is read at a fixed stage, so the pipeline has no memory conflict.
 Route table accesses
 ~~~~~~~~~~~~~~~~~~~~
 
-The top's arbiter leaves one request slot empty for each route table access,
-and the access rides that slot with its table address. A root entry's last word
+The top's arbiter leaves one request slot empty for each access to the route's
+region, whatever word it addresses, and the access rides that slot with its
+table address. Words that only fill the staging register or read the
+read-holding register take a slot as well, so a root entry of nine words takes
+nine. A root entry's last word
 writes the VRF entry and the level-1 bitmap of the same node in one slot, since
 both are read in the same cycle, so that software can change the root node of a
 VRF in use: the child base and the bitmap whose set bits count from it must
@@ -378,12 +400,20 @@ Top level
 ---------
 
 Each ingress and egress port has a port register and one skid register, so a
-beat a cycle passes with every ready registered. Each lane has a request queue
+beat a cycle passes with every ready registered. The egress port register is clocked
+in ten groups of 32 bits, each behind a clock gate of its own, because
+``out<i>_ready`` arrives 650 ps into the cycle and can reach only the gates'
+enables and the valid bits. The skid register loads on every beat from the
+lane, without the ready. When the ready still reached the skid register's
+clock gate, it missed the gating check by 80.1 ps (run 011), since the check is
+made at the gate's clock pin, well ahead of the registers' clock to which the
+budget counts. Each lane has a request queue
 of 8 entries in the top, matching its 8 credits, behind a request register, with
 a bypass that puts a lone request from that register into the arbiter register
 in the next cycle. The arbiter grants one
-request a cycle, round-robin over the lanes with a waiting request. A credit is
-returned in the cycle in which the lane's entry is granted. Route responses are
+request a cycle, round-robin over the lanes with a waiting request. The credit
+goes back to the lane (``rreq_credit``) from the arbiter register, at the edge
+at which the granted request enters it. Route responses are
 steered to the lane that tag bits 7:6 name through one register. One set of
 configuration address and data registers drives every partition, with a valid
 and an acknowledge for each.
@@ -398,12 +428,13 @@ Partition interfaces
 --------------------
 
 Every signal that crosses a partition boundary is launched by a flop, and no
-combinational path crosses a level. The partitions take every input straight
-into a flop. The top captures two lane outputs through one level of enable
-logic: ``in_ready`` and ``out_valid`` into the load enables of its port
-registers. It takes the route requests into a register before its arbiter. The lane takes
-``out_ready`` through one gate into its ``out_valid`` flop, to hold a beat until
-it is taken. Registering these first would add a cycle to the ready loops and
+combinational path crosses a level. The route takes every input straight into
+its port register, and the lane every input but ``out_ready``, which reaches its
+``out_valid`` flop through one gate, to hold a beat until it is taken. The top
+captures two lane outputs through one level of enable logic: ``in_ready`` and
+``out_valid`` into the load enables of its port registers. It takes the route
+requests into a register before its arbiter. Registering ``in_ready``,
+``out_valid`` and ``out_ready`` first would add a cycle to the ready loops and
 to the schedule.
 
 A beat, a request or a response crosses a boundary at an edge at which its valid
@@ -469,7 +500,7 @@ req_valid              in    1      lookup request
 req_vrf                in    6      VRF
 req_addr               in    32     destination address
 req_tag                in    8      lane (7:6) and slot (5:0)
-rsp_valid              out   1      lookup response, 25 cycles after the request
+rsp_valid              out   1      lookup response, 26 cycles after req_valid
 rsp_tag                out   8      tag of the request
 rsp_hit                out   1      next hop found
 rsp_nexthop            out   18     next hop
@@ -491,6 +522,31 @@ and waits for its ``cfg_ack``. A partition answers every access exactly once.
 It sets ``cfg_error`` for an address that maps to no table in it, and for any
 access while it is clearing its tables after reset.
 
+Address decode
+~~~~~~~~~~~~~~
+
+The AHB slave drops ``ahb_haddr[1:0]`` and hands the word address
+``ahb_haddr[19:2]`` to the core. Its top four bits (``ahb_haddr[19:16]``) name
+the region, which the control decode turns into one partition's ``cfg_valid``,
+and its low 14 bits become ``cfg_addr``. In each partition ``cfg_addr[13:12]``
+selects the table:
+
+=========  ==========  =======  ==================================================
+Partition  Bits 13:12  Table    Other bits of ``cfg_addr``
+=========  ==========  =======  ==================================================
+lane       0           session  way 11:9, set 8:1, word 0
+lane       1           rule     11:10 zero, rule 9:2, word 1:0
+route      0           VRF      11:6 zero, VRF 5:0
+route      1           bitmap   11 zero, level minus 1 10:9, node 8:3, word 2:0
+route      2           child    11 zero, level minus 1 10:9, entry 8:1, word 0
+route      3           root     11:10 zero, VRF 9:4, word 3:0 up to 8, writes only
+=========  ==========  =======  ==================================================
+
+Any other code is unmapped in that partition. Region 0 never reaches a
+partition: ID and STATUS are answered on the fabric side, at byte offsets 0x000
+and 0x004 only, and the counters by the control decode. The byte offsets that
+software uses are given in :doc:`interface`.
+
 Resets and clocks
 -----------------
 
@@ -499,11 +555,15 @@ each other. Both resets are asynchronous active-low inputs, and each is
 sampled by a plain two-flop synchronizer, so that both assertion and release
 are synchronous and every flop can be scanned. No flop has an asynchronous
 reset. The partitions see only ``core_clk``, and their ``core_rst_n`` is a
-registered copy of the top's synchronized core reset.
+registered copy of the top's synchronized core reset. The route uses that copy
+as it arrives, and the lane registers it once more, so a lane enters and leaves
+reset one cycle after the route.
 
-Each reset must be held low for at least 16 fabric clock cycles (32 ns). This
-covers both synchronizers, the reset distribution registers, and the bridge
-handshake in both directions.
+Each reset must be held low for at least 16 fabric clock cycles (32 ns), with
+both clocks running, because a reset acts only through clocked flops. This
+covers both synchronizers, the reset distribution registers, the synchronizer
+that takes each reset into the other clock, and the bridge handshake in both
+directions.
 
 After ``core_rst_n`` is released the lanes clear their session ways (256
 cycles) and the route clears its VRF table (64 cycles). The clear counts as
@@ -514,23 +574,60 @@ software has written.
 Scan
 ----
 
-Every flop is a scan flop. In shift mode both clock ports carry the 100 MHz
-shift clock, ``scan_en`` is high, and every clock gate is held open.
-``test_mode`` also holds every clock gate open. Each level stitches its own
-chains by location, one clock domain to a chain, and no chain ends on the first
-stage of a synchronizer.
+Every flop is a scan flop, and every clock gate is the kit's integrated gate
+with a test enable (``ICGx2_ASAP7_75t_R`` behind ``clock_gate``). The RTL holds
+no scan logic. The layout flow of each level swaps every plain flop for its scan
+twin after the floorplan, of the same size and threshold voltage, joins each
+scan enable pin to ``scan_en``, and stitches the chains after global placement.
+The clock gates take ``scan_en`` or ``test_mode`` as their test enable, so
+either one holds every gate open. ``test_mode`` has no other use.
 
-============  ==========================================
-Chain         Domain
-============  ==========================================
-0, 1          lane 0
-2, 3          lane 1
-4, 5          lane 2
-6, 7          lane 3
-8, 9          route
-10            top, core clock
-11            top, fabric clock
-============  ==========================================
+In shift mode ``scan_en`` and ``test_mode`` are high and both clock ports carry
+the 100 MHz shift clock. The constraints of that mode time the ports at 2 ns
+outside a 10 ns period. No capture mode is constrained.
+
+Each level stitches its own chains, one clock domain to a chain, so no chain
+crosses between ``core_clk`` and ``fabric_clk`` and no lockup latch is needed.
+A partition's chains run from the top's ``scan_in`` port to the partition and
+back to the top's ``scan_out`` port with no top flop between, so no shift path
+crosses a level either. Within a level, each shift path runs between two flops
+of one clock tree, and the layout flow repairs its hold like any functional
+path, because its constraints leave ``scan_en`` free and time the scan ports at
+the functional clocks.
+
+The flops of a domain are ordered by location, in a serpentine over bands of
+16 rows (4.32 um), and cut into chains of equal length. Each chain is turned so
+that it ends at the end nearer its ``scan_out`` pin. A chain that would end on
+the first stage of a synchronizer swaps its last two flops, because that stage
+may feed nothing but its second stage. ASAP7 scan flops have an inverted
+output only, and each stage's ``QN`` feeds the next stage's scan input, so a
+chain of odd length inverts the data that it shifts.
+
+============  =================  ======  ========
+Chain         Level and domain   Flops   Inverts
+============  =================  ======  ========
+0, 2, 4, 6    lanes 0 to 3       4,413   yes
+1, 3, 5, 7    lanes 0 to 3       4,412   no
+8             route              1,763   yes
+9             route              1,762   no
+10            top, core clock    7,025   yes
+11            top, fabric clock  156     no
+============  =================  ======  ========
+
+The lengths are those stitched for the layouts judged in run 014, 46,006 flops
+in all, which run 015 shifted through every chain. The longest chain, the top's
+core chain, sets the time of one load: 7,025 shift cycles, 70.25 us at 100 MHz.
+
+The stitch also replaces the buffers that placement put on ``scan_en`` with a
+tree by location: leaves of up to 24 pins on ``BUFx4f``, branches of 8 on
+``BUFx6f``, and one ``BUFx12f`` at the root. Logic that reads the enable
+inverted keeps one inverter of its own.
+
+The memories have no test logic of their own, no BIST and no bypass. Their
+inputs come from scan flops, so shifting writes arbitrary data into them, and
+every table must be written again after a scan test. The reset synchronizers
+are scan flops like the others, so shifting does not depend on the reset
+inputs.
 
 Memories
 --------
@@ -549,25 +646,25 @@ level children, 256x64  ``fakeram_256x64``               4
 Each macro sits behind a wrapper (``sram_256x64``, ``sram_256x128``,
 ``sram_64x256``, ``sram_64x28``) with a single port: clock, chip enable, write
 enable, address, write data and read data. Read data appears after the rising
-edge that follows an enabled access and holds until the next enabled access. A
-read and a write to the same address in one access return the old data. Every
-macro input is driven by a flop. Read data may pass one short compare or select
-before its first flop. The macros have a typical timing view only, so every
+edge that follows an enabled access and holds until the next enabled access. An
+enabled write also reads, and returns the word's old value. Every macro input is
+driven by a flop. Read data may pass one short compare or select before its
+first flop. The macros have a typical timing view only, so every
 figure that rests on them is an estimate with a 10% derate on the macro.
 
 Floorplan
 ---------
 
+The floorplan follows the data. Headers enter on the north edge and leave on
+the south edge, and each lane's data crosses its partition from north to south.
 The outline is about three times as wide as it is tall. From west to east it
 holds lane 0, lane 1, the route partition, lane 2 and lane 3 in a row, with
-channels of at most 12 um between them. A strip along the north edge holds the
-ingress port registers, and a strip along the south edge holds the egress port
+channels of at most 12 um between them, so that the route sits midway between
+the four lanes that share it. A strip along the north edge holds the ingress
+port registers, and a strip along the south edge holds the egress port
 registers, the arbiter, the steering and the control decode with its
 configuration registers, midway to every partition. The AHB slave, the bridge
-and the reset synchronizers sit at the west end. Ingress pins are on the
-north edge in lane order, egress pins on the south edge, the AHB-Lite port and
-the fabric clock on the west edge, ``core_clk`` and ``core_rst_n`` at the centre
-of the south edge, and the scan ports on the east edge.
+and the reset synchronizers sit at the west end, beside the AHB-Lite pins.
 
 The partitions route up to M6 and take their supplies on M6. The top routes
 signals up to M7 and uses M8 and M9 for power. M7 is vertical, so the top can
@@ -607,16 +704,42 @@ The top's die holds the five partitions with 10.8 um channels, a west end of
 18.8 um, a south strip of 17.3 um and a north strip of 12.2 um; its area is
 140,229 um2.
 
+Top
+~~~
+
+The five partitions stand on one row whose south edge is 17.28 um above the
+core's. Lane 0 starts 18.792 um from the core's west edge, and every channel is
+10.8 um wide (200 sites). Lanes 2 and 3 are placed mirrored (MY). The top's own
+logic is held to its place by soft placement guides: each lane's ingress port
+registers in the north strip above that lane, its egress port registers in the
+south strip below it, the arbiter, the steering and the control decode in the
+south strip between lane 1 and lane 2, under the route, and the AHB slave, the
+bridge and the reset logic at the west end. A band of 2.16 um along each die
+edge stays free for the port buffers.
+
+The strips were sized by the top's routed passes (run 013). The south strip
+grew from 44 to 64 rows to give the arbiter room, and the north strip from 26
+rows to its present 12.15 um, after the ingress ports' hold buffers had filled
+136% of the room that routing needs. The control decode first stood at the west
+end, where lane 3's configuration path missed setup by 167 ps, and was moved
+under the route.
+
 Lane
 ~~~~
 
 Data flows from the north edge (ingress) to the south edge (egress). The four
-session ways (16.72 x 42 um each) stand abutted in a column along the west edge,
-168 um of the 175 um height, mirrored so that their pins face east. The rule
-store (16.72 x 84 um) and the header buffer (33.25 x 46.8 um) stand along the
-east edge with their pins facing west. The logic lies between the two columns.
-The route interface is on the east edge, so lanes 2 and 3, placed mirrored, face
-the route partition with it. The clock pin is at the centre of the south edge.
+session ways (16.72 x 42 um each) stand in a column along the west edge, way 0
+at the top, mirrored (MY) so that their pins face east. They stand 0.288 um
+(six M4 tracks) apart: a fakeram's outermost pin lies 0.048 um from its edge,
+and the next memory's obstruction counts as wide metal, which needs 0.072 um of
+spacing. Abutted ways left three spacing violations on M4 (run 005). The column
+is 168.9 um tall in a core of 173.07 um, so a fifth way does not fit. The rule
+store (16.72 x 84 um) stands in the north-east corner and the header buffer
+(33.25 x 46.8 um) in the south-east corner, both unmirrored (R0) with their pins
+facing west. The logic lies between the two columns. The route and
+configuration pins use the east edge, so lanes 2 and 3, placed mirrored, face
+the route partition with them. The clock pin is at the centre of the south
+edge.
 
 Route
 ~~~~~
@@ -629,6 +752,67 @@ them, so both macros of a level face that level's logic. A single column of
 bitmap, child, bitmap and child arrays would be 177.6 um tall, more than the
 partition. The VRF table (14.63 x 6 um) and the input and output registers sit
 in the middle of the south edge.
+
+=====================  ===============================  ===========  ==========
+Macro                  Place                            Orientation  Pins face
+=====================  ===============================  ===========  ==========
+level 1 bitmap         west edge, lower tier            MY           east
+level 1 child array    west inner column, lower tier    R0           west
+level 2 bitmap         west edge, upper tier            MY           east
+level 2 child array    west inner column, upper tier    R0           west
+level 3 bitmap         east edge, upper tier            R0           west
+level 3 child array    east inner column, upper tier    MY           east
+level 4 bitmap         east edge, lower tier            R0           west
+level 4 child array    east inner column, lower tier    MY           east
+VRF table              centre of the south edge         R0           west
+=====================  ===============================  ===========  ==========
+
+The upper tier starts at the north edge of the core, and the lower tier stands
+0.288 um below it, so the eight level macros stand above 79 um from the south
+edge, and the VRF table and the ports share the southern part. Every fakeram has
+its signal pins on its west edge in R0. That is a long edge for every memory but
+the VRF table, whose pins lie on its 6 um side.
+
+In every level a macro's lower left corner lies on 0.432 um in x, which holds
+whole sites and M5 tracks, and on 2.16 um in y, which holds whole rows and M4
+tracks.
+
+Pins
+~~~~
+
+Pins are spread evenly in bus order over their span, on M5 on the north and
+south edges and on M4 on the east and west edges. Spans on the east edge of a
+lane are measured from its south corner, and spans on the south edge of the
+route from its west corner.
+
+=======  =========================================  ======  ==========================
+Level    Ports                                      Edge    Span
+=======  =========================================  ======  ==========================
+lane     ``in_*``                                   north   whole width
+lane     ``out_*``                                  south   two halves, either side of
+                                                            the clock pin
+lane     ``core_clk``                               south   centre
+lane     ``rreq_*``, ``rrsp_*``                     east    8 to 58 um
+lane     ``cfg_*``, ``core_rst_n``, scan ports      east    62 to 150 um
+route    ``cfg_*``, ``core_rst_n``                  south   2 to 30 um
+route    ``req_*``                                  south   30 um to the centre
+route    ``core_clk``                               south   centre
+route    ``rsp_*``                                  south   centre to 30 um from the
+                                                            east corner
+route    scan ports                                 south   last 28 um
+top      ``in<i>_*``                                north   over lane ``i``
+top      ``out<i>_*``                               south   under lane ``i``
+top      ``core_clk``, then ``core_rst_n``          south   centre
+top      ``fabric_clk``, ``fabric_rst_n``,          west    10 um from either corner
+         ``ahb_*``
+top      scan ports                                 east    along the south strip
+=======  =========================================  ======  ==========================
+
+Scan ports are ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``. Each
+lane's route and configuration pins face the route partition and the south
+strip under it, where the arbiter, the steering and the control decode sit.
+Every route pin faces the south strip, where its requests come from and its
+responses go.
 
 Clock plan
 ----------
@@ -661,5 +845,86 @@ Power plan
 Each partition has its own grid up to M6, with its supply pins on M6. The top
 adds M7 straps over the partitions and a mesh on M8 and M9, fed at bump
 locations on M9. The static drop limit of 2% per rail is shared as 1.5% for the
-top and 0.5% for each partition, because the drops of the two levels add. Each
-SRAM counts 2.5 mW at full access rate.
+top and 0.5% for each partition, because the drops of the two levels add: a
+partition's drop is measured from its M6 pins, and the top's from the bumps to
+those pins. The plan counts 2.5 mW for each SRAM at full access rate. The power
+check with the bench's activity found the VRF table, which is read for every
+lookup, drawing 5.3 mW in its 14.6 x 6 um (run 012), the densest load in the
+design.
+
+Partition grid, the lane and the route alike except where noted:
+
+======  ===========  ============  ===========  ==========================================
+Layer   Width (um)   Pitch (um)    Offset (um)  Use
+======  ===========  ============  ===========  ==========================================
+M1, M2  0.018        0.54          0            rails along the cell rows
+M5      0.12         5.4           0.3          straps over the core, pairs 0.072 um apart
+M5      0.12         1.08          0.3          over every memory but the VRF table, with
+                                                a halo of 1.08 um
+M5      0.12         0.54          0.3          over the route's VRF table, with a halo
+                                                of 1.08 um
+M6      0.288        5.4 (lane),   0.513        straps, pairs 0.096 um apart, that are the
+                     2.7 (route)                partition's supply pins
+======  ===========  ============  ===========  ==========================================
+
+The rails connect to M5 through M2, and M5 to M6. The memories' supply bars on
+M4 connect to the M5 straps over them.
+
+Top grid:
+
+======  ===========  ============  ===========  ==========================================
+Layer   Width (um)   Pitch (um)    Offset (um)  Use
+======  ===========  ============  ===========  ==========================================
+M1, M2  0.018        0.54          0            rails where the top has rows
+M5      0.12         5.4           0.3          straps where the top has rows
+M6      0.288        5.4           0.513        straps where the top has rows
+M7      0.544        10.8          2.7          straps over the whole die, meeting each
+                                                partition's M6 pins
+M8      1.6          21.6          5.4          mesh, pairs 1.0 um apart
+M9      1.6          21.6          5.4          mesh, pairs 1.0 um apart, fed at the bumps
+======  ===========  ============  ===========  ==========================================
+
+The V6 and V8 arrays use a cut pitch of 0.078 um and 0.114 um, because arrays at
+the default pitch break the deck's cut spacing. The platform gives M8 and M9 no
+resistance, which stops the drop analysis of the mesh, so the layout flow takes
+their resistance from the extraction rules and their capacitance from M7's.
+
+The partition grid took its present form after the route's first sign-off run
+on the RTL with root entries (run 012), which dropped 1.56% (10.9 mV) at the VRF
+table. Every other
+memory dropped under 2 mV. The drop sits in the cuts between the table's M4
+bars, the M5 straps and the M6 pins, so each change added cuts:
+
+================================================  ===============
+Change (run 012)                                  Route drop
+================================================  ===============
+core grid only                                    1.56%
+M5 straps over every memory at 1.08 um            0.90%
+and the route's M6 pin straps at 2.7 um           0.59%
+and 0.312 um M5 straps over the VRF table         0.45%
+================================================  ===============
+
+The wide straps of the last step drew M4-M5 vias whose M4 shapes break the
+deck's M4 width rule, and the top's sign-off run counted 248 such markers over
+the VRF table (run 014). The grid now puts straps of the memories' width over
+the table at half the memories' pitch (0.54 um), so that each M6 strap over it
+meets twice as many cuts. This grid has not yet been through a layout run, and
+its drop at the VRF table is not known.
+
+The drop analysis feeds the top from a bump plan of 16 um pads on a 43.2 um
+square grid, VDD and VSS alternating, each pad feeding the M9 strap of its net
+under its centre at three points 6 um apart, 120 points a rail. The chip's bump
+map must feed the top's M9 at least as densely for the top's figure to hold.
+
+=========  ======  =====================================  ==========
+Level      Limit   Static drop                            Run
+=========  ======  =====================================  ==========
+lane       0.5%    0.17%                                  014
+route      0.5%    0.45%, with 0.312 um straps over the   014
+                   VRF table
+top        1.5%    0.51%                                  014
+together   2%      0.96%                                  015
+=========  ======  =====================================  ==========
+
+The memories' power comes from their typical-only views, so these drops are
+estimates.
