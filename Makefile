@@ -1,4 +1,5 @@
 include tools/flow.mk
+include tools/proofs.mk
 
 LEVELS = lane route paddlefish
 OPENROAD ?= openroad

@@ -68,7 +68,7 @@
       "+test=routeslots",
       "+test=corereset",
       "+test=bridgereset",
-      "+test=resetrandom"
+      "+test=resetrandom +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -53,7 +53,9 @@ in :doc:`spec`, and the test or run that covers it. Bench runs are named by thei
        ERROR, wholly applied or not at all; resets last at least 16 fabric
        cycles.
      - bench ``bridgereset``: each reset alone and both together in every
-       fabric cycle of a read and a write, then an access in the first cycle
+       fabric cycle of a rule read, and the fabric reset alone under full
+       traffic; ``resetrandom``: the same in every cycle of a rule write, from
+       a random start state; each followed by an access in the first cycle
        after release
    * - DR-5
      - A core reset after beats 0 and 1 misframed the lane for good, and a ready

@@ -180,6 +180,17 @@ package paddlefish_bench;
     event ahb_request_event;
     event ahb_finished_event;
 
+    // accesses in the first cycle after a release, and the ERROR that closes a fabric reset
+    bit fabric_level_core;
+    longint core_releases;
+    longint fabric_releases;
+    longint release_beats;
+    longint release_transfers;
+    longint fabric_reset_beats [LANES];
+    bit closing_watch;
+    bit closing_first;
+    longint closing_errors;
+
     // reporting
 
     // inputs reach the design only through the copy in the module
@@ -431,6 +442,23 @@ package paddlefish_bench;
         checking = 1'b1;
       end
 
+      // beats presented at the first edge after either release
+      if (ports.fabric_rst_n !== fabric_level_core) begin
+        fabric_level_core = ports.fabric_rst_n;
+        if (ports.fabric_rst_n && checking) begin
+          fabric_releases++;
+          for (int i = 0; i < LANES; i++) begin
+            release_beats += longint'(ports.in_valid[i]);
+          end
+        end
+      end
+      if (checking && ports.core_rst_n && cycle == core_release_cycle && cycle > 0) begin
+        core_releases++;
+        for (int i = 0; i < LANES; i++) begin
+          release_beats += longint'(ports.in_valid[i]);
+        end
+      end
+
       for (int i = 0; i < LANES; i++) begin
         // transfers at this edge
         ingress_taken = ports.in_valid[i] && seen_ready[i];
@@ -438,6 +466,9 @@ package paddlefish_bench;
         taken_now[i] = ingress_taken;
         if (ingress_taken) begin
           take_beat(i);
+          if (!ports.fabric_rst_n) begin
+            fabric_reset_beats[i]++;
+          end
         end
         if (egress_taken) begin
           take_egress(i);
@@ -497,6 +528,9 @@ package paddlefish_bench;
         if (ports.fabric_rst_n) begin
           last_release_fabric = fabric_cycle;
           readyout_watch = fabric_checking;
+          closing_watch = fabric_checking;
+          closing_first = 1'b0;
+          release_transfers += longint'(fabric_checking && ports.ahb_hsel && ports.ahb_htrans[1]);
         end
       end
       if (ports.core_rst_n !== core_level_fabric) begin
@@ -504,6 +538,25 @@ package paddlefish_bench;
         if (ports.core_rst_n) begin
           last_release_fabric = fabric_cycle;
           readyout_watch = fabric_checking;
+          release_transfers += longint'(fabric_checking && ports.ahb_hsel && ports.ahb_htrans[1]);
+        end
+      end
+
+      // A fabric reset ends with a two-cycle ERROR, whether or not a data phase was open, before the slave
+      // is ready again.
+      if (closing_watch && ports.fabric_rst_n) begin
+        if (ports.ahb_hreadyout) begin
+          if (!closing_first || !ports.ahb_hresp) begin
+            fail("fabric reset not closed by a two-cycle ERROR response");
+          end else begin
+            closing_errors++;
+          end
+          closing_watch = 1'b0;
+        end else if (ports.ahb_hresp) begin
+          closing_first = 1'b1;
+        end else if (closing_first) begin
+          fail("ERROR first cycle after a fabric reset not followed by its second");
+          closing_watch = 1'b0;
         end
       end
       if (!ports.fabric_rst_n && fabric_reset_edges == FABRIC_RESET_ACTS) begin
@@ -956,6 +1009,19 @@ package paddlefish_bench;
       $display("route walks ending at a clear bit of level 1 to 4: %0d %0d %0d %0d, at a leaf %0d, invalid VRF %0d",
                route_end_seen[0], route_end_seen[1], route_end_seen[2], route_end_seen[3], route_end_seen[4],
                route_end_seen[5]);
+    endfunction
+
+    // A reset run must present an ingress beat and an address phase in the first cycle after some release,
+    // and close every fabric reset with the two-cycle ERROR.
+    function automatic void release_summary();
+      $display("releases: core %0d, fabric %0d; beats presented in the first cycle after one %0d, address phases %0d; fabric resets closed with ERROR %0d",
+               core_releases, fabric_releases, release_beats, release_transfers, closing_errors);
+      if (release_beats == 0 || release_transfers == 0) begin
+        fail("no ingress beat or no AHB address phase in the first cycle after a reset release");
+      end
+      if (fabric_releases > 0 && closing_errors < fabric_releases) begin
+        fail($sformatf("%0d of %0d fabric resets closed with the two-cycle ERROR", closing_errors, fabric_releases));
+      end
     endfunction
 
     task automatic finish_run();
@@ -2909,7 +2975,7 @@ package paddlefish_bench;
       end
       ahb_load(writes);
       for (int i = 0; i < LANES; i++) begin
-        entry = model.session[i][i][8'(255 * (i % 2))];
+        entry = model.session[i][i][255 * (i % 2)];
         teid_lane[i] = entry[31:0];
       end
       reset_pulse(1'b1, 1'b0);
@@ -2929,6 +2995,7 @@ package paddlefish_bench;
       drain(2000);
       check_counters();
       reset_accesses();
+      release_summary();
     endtask
 
     // reset during one access
@@ -3043,20 +3110,6 @@ package paddlefish_bench;
       model.assume_entry(address, seen);
     endtask
 
-    function automatic logic [31:0] spare_child(input int level, input int number);
-      int found;
-      found = 0;
-      for (int e = 255; e >= 0; e--) begin
-        if (model.child_known[level][e] == '0) begin
-          if (found == number) begin
-            return scene.child_address(level, e);
-          end
-          found++;
-        end
-      end
-      return scene.child_address(level, 255);
-    endfunction
-
     // access length in fabric cycles
     task automatic access_length(input bit write, input logic [31:0] address, output int length);
       ahb_item item;
@@ -3071,7 +3124,6 @@ package paddlefish_bench;
     task automatic test_bridgereset();
       logic [31:0] address;
       int length;
-      int words;
       bit core;
       bit fabric;
       power_on();
@@ -3081,36 +3133,80 @@ package paddlefish_bench;
           table_round_trip(scene.rule_address(i, 240 + k), 4);
         end
       end
-      for (int level = 0; level < ROUTE_LEVELS; level++) begin
-        table_round_trip(spare_child(level, 0), 2);
-      end
+
+      // each fabric cycle of a rule read, for each reset; resetrandom sweeps a rule write
       for (int kind = 0; kind < 3; kind++) begin
         core = (kind != 1);
         fabric = (kind != 0);
-        for (int target = 0; target < 1; target++) begin
-          for (int is_write = 1; is_write >= 0; is_write--) begin
-            address = (target == 0) ? scene.rule_address(kind % LANES, 240 + int'(random.below(4))) :
-                                      spare_child(kind, 1);
-            words = (target == 0) ? 4 : 2;
-            if (target == 1) begin
-              table_round_trip(address, 2);
-            end
-            access_length(is_write[0], is_write[0] ? address + 32'd4 * (words - 1) : address, length);
-            $display("bridgereset: %s %s of %0d fabric cycles, reset %s", target == 0 ? "rule" : "child",
-                     is_write != 0 ? "write" : "read", length, kind == 0 ? "core" : kind == 1 ? "fabric" : "both");
-            for (int offset = 0; offset <= length + 1; offset++) begin
-              disturbed_access(core, fabric, is_write[0], address, words, 1'b1, offset);
-            end
-          end
+        address = scene.rule_address(kind % LANES, 240 + int'(random.below(4)));
+        access_length(1'b0, address, length);
+        $display("bridgereset: rule read of %0d fabric cycles, reset %s", length,
+                 kind == 0 ? "core" : kind == 1 ? "fabric" : "both");
+        for (int offset = 0; offset <= length + 1; offset++) begin
+          disturbed_access(core, fabric, 1'b0, address, 4, 1'b1, offset);
         end
       end
 
-      // traffic afterwards
+      // fabric resets alone under traffic
       reload_sessions();
       start_feeding(5);
-      core_wait(1500);
+      core_wait(400);
+      for (int n = 0; n < 4; n++) begin
+        traffic_fabric_reset(n);
+        core_wait(150);
+      end
+      core_wait(300);
       drain(3000);
       check_counters();
+      for (int i = 0; i < LANES; i++) begin
+        read_checked(scene.rule_address(i, 240 + i), 4);
+      end
+      read_checked(scene.rule_address(2, 250), 4);
+      read_checked(scene.rule_address(0, 248), 4);
+      release_summary();
+    endtask
+
+    // One fabric reset alone at its shortest while every lane is fed at full rate and a rule read is in
+    // flight. The core keeps taking and answering headers, and the first access after the release, a rule
+    // read or the first word of a rule write, is served as usual.
+    task automatic traffic_fabric_reset(input int n);
+      ahb_item item;
+      logic [31:0] address;
+      logic [255:0] entry;
+      longint beats_before [LANES];
+      address = scene.rule_address(n % LANES, 240 + n % 4);
+      item = new(1'b0, address, 32'd0);
+      item.checked = 1'b0;
+      for (int i = 0; i < LANES; i++) begin
+        beats_before[i] = fabric_reset_beats[i];
+      end
+      fork
+        ahb_transfer(item);
+        begin
+          fabric_wait(1 + 3 * n);
+          #(0.05 + 0.001 * real'(random.below(400)));
+          reset_pulse(1'b0, 1'b1);
+        end
+      join
+      if (n % 2 == 0) begin
+        read_checked(scene.rule_address((n + 1) % LANES, 240 + (n + 1) % 4), 4);
+      end else begin
+        for (int k = 0; k < 4; k++) begin
+          entry[32 * k +: 32] = random.next();
+        end
+        write_entry(scene.rule_address((n + 1) % LANES, 248 + (n + 1) % 4), {128'd0, entry[127:0]}, 4);
+      end
+      if (!item.aborted && !item.error && item.read_data != model.rule[n % LANES][240 + n % 4][31:0]) begin
+        fail($sformatf("rule read at %08h during a fabric reset answered OKAY with %08h", address, item.read_data));
+      end
+      for (int i = 0; i < LANES; i++) begin
+        if (fabric_reset_beats[i] == beats_before[i]) begin
+          fail($sformatf("lane %0d took no beat during fabric reset %0d", i, n));
+        end
+      end
+      $display("bridgereset: fabric reset %0d under traffic, beats taken during it %0d %0d %0d %0d", n,
+               fabric_reset_beats[0] - beats_before[0], fabric_reset_beats[1] - beats_before[1],
+               fabric_reset_beats[2] - beats_before[2], fabric_reset_beats[3] - beats_before[3]);
     endtask
 
     // random start and crossings
@@ -3164,26 +3260,22 @@ package paddlefish_bench;
       start_feeding(5);
       core_wait(200);
 
-      // each core cycle of a rule write
+      // Each cycle of a rule write, for each reset in turn: core cycles where the core reset takes part, fabric
+      // cycles for the fabric reset alone, which only the fabric clock samples.
       address = scene.rule_address(0, 244);
       access_length(1'b1, address + 32'd12, length);
       $display("resetrandom: rule write of %0d fabric cycles", length);
-      for (int offset = 0; offset <= 2 * length + 2; offset++) begin
-        kind = offset % 3;
+      for (kind = 0; kind < 3; kind++) begin
         core = (kind != 1);
         fabric = (kind != 0);
-        if (random.chance(50)) begin
-          ports.fabric_stretch = 0.001 * real'(random.below(1900));
+        for (int offset = 0; offset <= (core ? 2 * length + 2 : length + 1); offset++) begin
+          if (random.chance(50)) begin
+            ports.fabric_stretch = 0.001 * real'(random.below(1900));
+          end
+          address = scene.rule_address(offset % LANES, 244 + int'(random.below(4)));
+          disturbed_access(core, fabric, 1'b1, address, 4, !core, offset);
+          core_wait(2);
         end
-        address = scene.rule_address(offset % LANES, 244 + int'(random.below(4)));
-        disturbed_access(core, fabric, 1'b1, address, 4, 1'b0, offset);
-        core_wait(20);
-      end
-
-      // either reset during a read
-      for (int n = 0; n < 6; n++) begin
-        address = scene.rule_address(n % LANES, 245);
-        disturbed_access(n % 2 == 0, n % 2 == 1, 1'b0, address, 4, 1'b0, 3 * n + int'(random.below(3)));
       end
       drain(3000);
       reload_sessions();
@@ -3191,6 +3283,7 @@ package paddlefish_bench;
       core_wait(400);
       drain(3000);
       check_counters();
+      release_summary();
     endtask
 
     task automatic core_loop();
@@ -3259,6 +3352,7 @@ package paddlefish_bench;
         took_after[i] = 1'b0;
         fixed_next[i] = 1'b0;
         ready_since_release[i] = 1'b0;
+        fabric_reset_beats[i] = 0;
         ports.in_valid[i] = 1'b0;
         ports.in_first[i] = 1'b0;
         ports.in_data[i] = '0;
@@ -3299,6 +3393,14 @@ package paddlefish_bench;
       readyout_watch = 1'b0;
       master_idle_steps = 0;
       ahb_active = 1'b0;
+      fabric_level_core = 1'b1;
+      core_releases = 0;
+      fabric_releases = 0;
+      release_beats = 0;
+      release_transfers = 0;
+      closing_watch = 1'b0;
+      closing_first = 1'b0;
+      closing_errors = 0;
       window_open = 1'b0;
       either_before = 0;
       either_after = 0;

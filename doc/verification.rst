@@ -1,0 +1,240 @@
+Paddlefish-UPF verification
+===========================
+
+The design is verified by one self-checking testbench, ``paddlefish_tb``,
+written from :doc:`spec` and :doc:`interface` and independent of the RTL. It
+drives the chip's ports only. A reference model computes the result and data of
+every header from the tables as software wrote them, and the bench compares each
+egress beat with it, checks every AHB response (OKAY or ERROR, read data and
+wait states) against the model's view of the tables and registers, and holds the
+ingress, egress and AHB handshakes to their rules in every cycle. Each run is
+chosen by its ``+test`` argument and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+The sign-off command runs the bench in Verilator at each level: at the top with
+every partition in RTL, and at the lane and at the route with that partition
+in RTL and the rest of the chip around it. It also measures line and branch
+coverage over all runs and draws mutants of the RTL, each of which some run must
+catch.
+
+Runs
+----
+
+===============  ================================================================
+Run              Stimulus and main checks
+===============  ================================================================
+``workload``     four lanes at one header every four cycles, egress always
+                 ready; prints ``FIGURE packet_rate_gpps``
+``latency``      isolated headers, with and without a route table write in
+                 flight; prints ``FIGURE latency_cycles``
+``tables``       every table written and read back word by word, staging and
+                 read-holding registers, ERROR cases, dense route chains and
+                 prefix lengths under traffic
+``exceptions``   directed headers for every exception code and the extension
+                 walk limits
+``backtoback``   back-to-back headers on one lane, full header buffers with
+                 egress held
+``routeslots``   route table writes under full load, root change of a VRF in
+                 use, a header paused between its beats
+``corereset``    core reset alone in mid-traffic, the session clear, AHB
+                 accesses through a long core reset and the clear
+``bridgereset``  each reset in every fabric cycle of a rule read; fabric reset
+                 alone under full traffic
+``resetrandom``  random start state, both resets, each reset in every cycle of
+                 a rule write between the clocks
+===============  ================================================================
+
+Every reset that the bench applies is held low for exactly 32 ns, the minimum
+of 16 ``fabric_clk`` cycles, whichever of the two resets it is and whether
+alone or together.
+
+Reset requirements
+------------------
+
+The table maps each reset requirement to the run and the check that cover it.
+Sections are those of :doc:`interface` (Resets, Ingress, Egress, Meeting
+requests) and of :doc:`spec` (Framing, Resets and clocks).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 16 36
+
+   * - Requirement
+     - Section
+     - Run
+     - Check
+   * - Each reset is held for at least 16 fabric cycles, and that is enough
+       for every clock, pipeline and handshake that it clears.
+     - Resets; Resets and clocks
+     - ``corereset``, ``bridgereset``, ``resetrandom``
+     - Every pulse is 32 ns: core alone, fabric alone and both together. All
+       checks below are made after such a pulse.
+   * - Core reset alone: ``in<i>_ready`` low from before the lanes enter
+       reset until the clear ends; ``in<i>_ready`` and STATUS bit 0 back
+       within 300 core cycles.
+     - Core reset alone; Ingress
+     - ``corereset``, ``resetrandom``
+     - Four core resets in mid-traffic, after beat 1, 2, 3 and 0 of a header.
+       ``in<i>_ready`` and ``out<i>_valid`` low from the tenth cycle of reset;
+       ``in<i>_ready`` low for the 256 cycles of the clear and high within
+       300; STATUS polled until bit 0 rises, not before the clear ends.
+   * - Headers in flight are discarded; no egress beat of a header taken
+       before the reset appears after it.
+     - Egress
+     - ``corereset``, ``resetrandom``
+     - The scoreboard drops its pending headers at the release, so any later
+       beat of an old header fails as unexpected or mismatched.
+   * - Beats after a reset are ignored until one carries ``in<i>_first``.
+     - Framing
+     - ``corereset``
+     - The source keeps sending the rest of the interrupted header; the next
+       100 results of each lane are compared with the model.
+   * - The counters clear on a core reset, and only then.
+     - Top registers; Core reset alone
+     - ``corereset``, ``bridgereset``, ``resetrandom``
+     - All eight counters read after the traffic drains and compared with the
+       model, which clears them on core resets only.
+   * - The clear empties the session ways and the VRF table and keeps the rule
+       store, bitmaps and child arrays.
+     - Resets and clocks
+     - ``corereset``
+     - 32 sets of lane 0 valid in all four ways and the end sets of the other
+       lanes, looked up by headers queued in the first cycle after the release:
+       every lookup misses. ``CASE3`` reads a rule, child and bitmap entry back
+       unchanged and a session and VRF entry back as zero.
+   * - An AHB access that needs the core gets ERROR while the core is in reset
+       (one wait state) or clears (7 to 9); ID and STATUS are still served.
+     - Core reset alone; Meeting requests
+     - ``corereset`` (``CASE3``)
+     - 26 accesses during a 2,000-cycle reset and 5 during the clear, with
+       ``ahb_hready`` from another slave's data phase; wait states counted.
+   * - An access in flight when either reset arrives ends with ERROR, and a
+       write has taken effect wholly or not at all.
+     - Core reset alone; Fabric reset alone; Meeting requests
+     - ``resetrandom``, ``bridgereset``
+     - After each disturbed access the entry is read back whole: the old or
+       the new value, and the new one only if the write was not answered
+       OKAY without effect; a read answered OKAY returns the entry's word.
+   * - Fabric reset alone: the core keeps processing headers.
+     - Fabric reset alone
+     - ``bridgereset``, ``resetrandom``
+     - Four fabric resets under full-rate traffic on every lane, each with a
+       rule read in flight: every lane takes beats during the reset, every
+       header is checked, none is lost, and the counters and rule entries
+       read afterwards are those of the model.
+   * - ``ahb_hreadyout`` low from the third or fourth fabric edge of a fabric
+       reset until release and the core half is idle; high again within 16
+       fabric cycles.
+     - Fabric reset alone
+     - all runs
+     - Monitor in every run: ``ahb_hreadyout`` high at or after the fourth
+       fabric edge of a fabric reset, or still low 16 fabric cycles after a
+       release, fails.
+   * - A fabric reset always ends with a two-cycle ERROR response.
+     - Fabric reset alone
+     - all runs
+     - Monitor in every run: after each fabric release, the first cycle with
+       ``ahb_hreadyout`` high must carry ``ahb_hresp`` and follow a cycle with
+       ``ahb_hreadyout`` low and ``ahb_hresp`` high. The reset runs count
+       these closing responses and fail if one is missing.
+   * - Both resets: the first access that needs the core gets ERROR until
+       STATUS bit 0 is 1.
+     - Both resets
+     - ``bridgereset``, ``resetrandom``
+     - A session write is presented in the first fabric cycle after both
+       releases and must be answered ERROR; STATUS is then polled.
+   * - An access in the first cycle after each reset ends: an AHB address
+       phase, and an ingress beat, which is not taken while the lane clears.
+     - Resets; Ingress; Meeting requests
+     - ``corereset``, ``bridgereset``, ``resetrandom``
+     - Each run counts the address phases on the bus at the first fabric edge
+       after a release and the beats presented at the first core edge after
+       one, and fails if either count is zero. The ready and readback checks
+       above judge them.
+   * - From a random start state.
+     - Resets and clocks
+     - ``resetrandom``
+     - Run with ``+verilator+rand+reset+2``, so that every register and memory
+       of the design without a start value begins random. Random AHB
+       transfers and 480 random beats run before both resets, unjudged; all
+       checks apply from the reset on. All nine runs also start the design
+       from random two-state values in ``make random-start-runs``.
+   * - A reset asserted in each cycle of a transfer between the clocks.
+     - Resets; Meeting requests
+     - ``resetrandom``, ``bridgereset``
+     - One rule write is swept: the core reset and both resets in each of
+       its 33 core cycles, with a random phase inside the cycle and the fabric
+       clock stretched at random; the fabric reset alone in each of its 17
+       fabric cycles. One rule read is swept for each reset in each of its 15
+       fabric cycles.
+
+Results
+-------
+
+Every run passes (``BENCH PASS``) at each level, with the same coverage bars
+met, under ``signoff run signoff/LEVEL.toml --only lock,design,bench,coverage``
+for ``lane``, ``route`` and ``paddlefish``. The reset runs print these counts
+at the top level:
+
+===============  ========  ========  ====================  ==============  =========================
+Run              Core      Fabric    Beats in the first    Address phases  Fabric resets closed
+                 releases  releases  cycle after release   in that cycle   with the two-cycle ERROR
+===============  ========  ========  ====================  ==============  =========================
+``corereset``    7         1         16                    1               1
+``bridgereset``  31        35        16                    64              35
+``resetrandom``  67        51        465                   116             51
+===============  ========  ========  ====================  ==============  =========================
+
+During the four fabric resets under traffic each lane took 25 to 32 beats in
+the 32 cycles of the reset.
+
+The bench has nine runs. The table gives the simulated time of each and its
+processor time in Verilator, the least of three runs made one at a time on a
+shared machine. The sign-off command adds the processor times as
+``rtl_simulation_s`` and notes a total above 40 s.
+
+===============  =========  ==============
+Run              Simulated  Processor time
+===============  =========  ==============
+``workload``     16 us      2.4 s
+``latency``      17 us      2.4 s
+``tables``       29 us      4.3 s
+``exceptions``   18 us      2.3 s
+``backtoback``   17 us      2.3 s
+``routeslots``   27 us      3.6 s
+``corereset``    44 us      5.9 s
+``bridgereset``  34 us      4.5 s
+``resetrandom``  57 us      8.5 s
+total            259 us     36.2 s
+===============  =========  ==============
+
+The random start of ``resetrandom`` uses Verilator's random values for
+registers and memories without a start value. The same nine runs
+also pass in the project's simulator from a random two-state start of the
+whole design (``make random-start-runs``, seed 11), where every register,
+memory and latch of ``paddlefish`` starts random before the first reset.
+
+Surviving mutants
+-----------------
+
+The mutant checks leave the survivors below at each level, none of which a
+bench run can reach. Each was given to the equivalence checker against the
+RTL; the commands, verdicts and traces are in the run record *Equivalence
+proofs of the surviving mutants*.
+
+=============  =====================================================  ==================================
+Level, number  Change                                                 Outcome
+=============  =====================================================  ==================================
+lane 96, 99    a clock gate's test pin held at 0                      proved equivalent with ``scan_en``
+                                                                      and ``test_mode`` at 0 only
+lane 100,      a buffer record's clock gate enabled by its slot       not proved (no answer)
+top 99         alone
+lane 4         a session read's way taken in every cycle but the      not equivalent at the lane; needs
+               grant                                                  two accesses in flight
+route 99       one stage of level 2's hop-valid without reset         not proved (no answer) under the
+                                                                      top's two-cycle reset rule
+route 7, 8     a child array's or the VRF table's enable held high    not equivalent at the macro pin
+route 101,     level 4's bitmap register loaded after a write too,    not equivalent at the route; needs a
+top 92         level 1's in every cycle                               lookup beside a table access
+top 16         the bridge's answer error loaded in every cycle but    not equivalent at the bridge; the
+               the one that takes it                                  slave reads it only with ``done``
+=============  =====================================================  ==================================
