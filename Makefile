@@ -73,14 +73,20 @@ ci-flow: global-place-lane
 	grep -q 'check-floorplan lane: PASS' build/lane/ci_check_floorplan.txt
 include ci.mk
 
-# sign-off: every level rebuilt to GDS and judged by the command, then the project's own checks
-.PHONY: signoff
-signoff: $(addprefix finish-,$(LEVELS))
+# sign-off: every level rebuilt to GDS and judged by the command, then the hand-off views and the project's own checks;
+# a level's run starts as soon as its layout is finished, and each verdict stands in build/signoff/LEVEL.log
+.PHONY: signoff $(addprefix signoff-,$(LEVELS))
+signoff: $(addprefix signoff-,$(LEVELS))
 	status=0; \
-	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml || status=1; done; \
+	for level in $(LEVELS); do grep '^SIGNOFF' build/signoff/$$level.log; grep -q '^SIGNOFF PASS' build/signoff/$$level.log || status=1; done; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+$(addprefix signoff-,$(LEVELS)): signoff-%: finish-%
+	mkdir -p build/signoff
+	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) > build/signoff/$*.log 2>&1; echo "exit $$?" >> build/signoff/$*.log
+	grep -E '^SIGNOFF' build/signoff/$*.log
 
 # the project's own checks, each going on past the failures of the others
 OWN_CHECKS = flat-timing clock-arrival layout-budgets control-x scan-shift check-views own-checks-cases

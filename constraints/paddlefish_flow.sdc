@@ -9,7 +9,8 @@ source $::env(PROJECT_DIR)/constraints/paddlefish.sdc
 set_false_path -setup -from [get_ports {scan_en test_mode}] -to [get_clocks fabric_clk]
 
 # flat timing counts the chip ports' budgets from the mean of every level's registers, which the partitions move about
-# 20 ps later at SS and 12 ps earlier at FF than the top's own mean; out_ready reaches its egress flops through two
-# gates, with little room either way, so the flow closes it that much inside its budget
+# 10 ps later at SS and 20 ps earlier at FF than the top's own mean; out_ready reaches its egress flops through two
+# gates, with little room either way, so the flow closes it part of that inside its budget: wider margins traded the
+# miss between the corners (run 017)
 set_input_delay {*}$core -max 670 [get_ports {out?_ready}]
 set_input_delay {*}$core -min -12 [get_ports {out?_ready}]

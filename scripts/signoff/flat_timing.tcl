@@ -121,11 +121,49 @@ foreach instance $instances {
 }
 close $listing
 
-# late clock arrival, derated, at every register and memory clock pin and at the first loads of each partition clock port
 proc level {pin} {
   set owner [lindex [split [get_full_name $pin] /] 0]
   expr {$owner in $::instances ? $owner : "top"}
 }
+
+# the worst path of each group: each partition's inputs and outputs, the top's register-to-register paths and the
+# chip's ports, and the worst setup and hold path in full
+set groups {}
+foreach instance $instances {
+  set inputs [lmap pin [get_pins $instance/*] {
+    if {[get_full_name $pin] eq "$instance/$clock_name" || [get_property $pin direction] ne "input"} continue
+    set pin
+  }]
+  set outputs [lmap pin [get_pins $instance/*] { if {[get_property $pin direction] ne "output"} continue; set pin }]
+  lappend groups "$instance inputs" [list -through $inputs] "$instance outputs" [list -through $outputs]
+}
+set top_clock_pins [lmap pin [all_registers -clock_pins] { if {[level $pin] ne "top"} continue; set pin }]
+set top_data_pins [lmap pin [all_registers -data_pins] { if {[level $pin] ne "top"} continue; set pin }]
+lappend groups "top registers" [list -from $top_clock_pins -to $top_data_pins] \
+  "chip inputs" [list -from [all_inputs]] "chip outputs" [list -to [all_outputs]]
+set excerpt [open $::env(OUT)/paths_${mode}_$corner.txt w]
+puts $excerpt [format "%-20s %-6s %9s  %s" group check slack "start -> end"]
+foreach {group selection} $groups {
+  foreach {side check} {max setup min hold} {
+    set path [lindex [find_timing_paths {*}$selection -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+    if {$path eq ""} {
+      puts $excerpt [format "%-20s %-6s %9s  %s" $group $check - "no timed path"]
+      continue
+    }
+    puts $excerpt [format "%-20s %-6s %9.1f  %s -> %s" $group $check [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+puts $excerpt ""
+close $excerpt
+foreach side {max min} {
+  with_output_to_variable text { report_checks -path_delay $side -format full_clock_expanded -digits 1 }
+  set handle [open $::env(OUT)/paths_${mode}_$corner.txt a]
+  puts $handle $text
+  close $handle
+}
+
+# late clock arrival, derated, at every register and memory clock pin and at the first loads of each partition clock port
 
 set unclocked 0
 
