@@ -3,6 +3,10 @@ GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 EQCHECK ?= eqcheck
 NUM_CORES ?= 4
+# synthesis and layout repeat exactly only at a fixed thread count: each level's is pinned
+NUM_CORES_lane = 4
+NUM_CORES_route = 4
+NUM_CORES_paddlefish = 8
 
 # the platform's list, plus DFFHQx4, which has no scan twin; the top frees the HB delay cells, which hold repair on its
 # 1,300 input and egress bits took as four to six buffers each and ran out of its buffer allowance
@@ -31,7 +35,7 @@ results = build/$(1)/results/asap7/$(1)/base
 .SECONDEXPANSION:
 orfs = PNR_EFFORT=$(PNR_EFFORT_$(1)) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
-	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_$(1))" CTS_ARGS="$(CTS_ARGS_$(1))" \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES_$(1)) DONT_USE_CELLS="$(DONT_USE_$(1))" CTS_ARGS="$(CTS_ARGS_$(1))" \
 	-o $(CURDIR)/$(call results,$(1))/1_2_yosys.v -o $(CURDIR)/$(call results,$(1))/1_2_yosys.sdc
 
 # a stage whose hooks changed is removed, so that it is redone with all that follows
@@ -61,7 +65,7 @@ synth-lane synth-route synth-paddlefish: synth-%: build/%/synth.v
 
 build/%/synth.v: tools/synth.tcl constraints/%.sdc designs/%.json $$(call rtl_files,$$*)
 	mkdir -p build/$*
-	RTL_FILES="$(or $(RTL_FILES),$(call rtl_files,$*))" HARD_BLOCKS="$(HARD_BLOCKS_$*)" SYNTH_SDC=constraints/$*.sdc NUM_CORES=$(NUM_CORES) \
+	RTL_FILES="$(or $(RTL_FILES),$(call rtl_files,$*))" HARD_BLOCKS="$(HARD_BLOCKS_$*)" SYNTH_SDC=constraints/$*.sdc NUM_CORES=$(NUM_CORES_$*) \
 	  $(GATESYN) tools/synth.tcl $* build/$* > build/$*/synth.log 2>&1 || (tail -20 build/$*/synth.log; exit 1)
 	grep -E '^(cells|registers|area|worst slack)' build/$*/synth.log
 
