@@ -819,25 +819,56 @@ Clock plan
 
 Each partition builds its own tree from its ``core_clk`` pin to its flops and
 SRAM clock pins, to one insertion target that lane and route share (330 ps at
-SS as built; about 250 ps in the first plan). The top feeds each partition
-clock pin by a trunk of its own from the port: repeaters at most 90 um apart
-along the south strip, the last beside the pin, and delay buffers at the
-trunk's head. The top's own tree is built separately to 25 ps of skew and
-waits at its root for the latest partition. The partitions' registers are
-aimed 25 ps after the top's mean at SS, since their compact trees run
-relatively faster at FF than the top's long one. The flat arrival table of the
-routed pass (run 015) spread 36.5 ps at FF and 110.7 ps at SS, so this lag
-overshoots; about 12 ps would balance the two corners. Insertion from the port to any flop or SRAM
-clock pin is at most 600 ps, and the skew across both levels at most 100 ps,
-both measured on the flat design. SRAM clock pins stay on the register tree and
-may arrive up to 40 ps ahead of the mean at SS (about 22 ps at FF), which eases
-hold on their inputs. Registers on the two sides of a partition boundary are
-kept within about 30 ps of each other. Clock gates sit near the root of their
-branch.
+SS as built). SRAM clock pins are hung on the register tree from a tap near
+each memory, 20 to 40 ps ahead of the registers' mean at SS, which eases hold
+on their inputs.
 
-Hold buffers must stay under 10% of cell area. With 5% OCV at FF about 2% is
-expected for the 3,000 boundary bits, about 1.5% for the 4,200 SRAM inputs and
-about 2.5% for scan shift paths, 6% in all.
+At the top, a buffer beside the ``core_clk`` port takes the port's net alone,
+so that the board's driver sees one load and the tree's later cells leave its
+timing as measured. The top's own tree is built to 25 ps of skew from strong
+cells. Each partition clock pin has a trunk of its own from that buffer:
+repeaters at most 90 um apart along the south strip, the last beside the pin,
+and delay buffers at the trunk's head.
+
+The trees do not scale alike between the corners. A partition's tree is small
+cells and gains 1.79 times from SS to FF (lane 308.6 / 171.8 ps); the top's tree
+and the trunks are long wires driven by strong cells and gain about 1.57 times.
+Balanced at one corner, a partition misses the top's registers by about 24 ps
+at the other. Each trunk is therefore delayed until its partition's offsets
+against the top's mean at SS and at FF add up to a set aim, -25 ps on the
+placement estimate, which the routed layout moves about 20 ps later in sum; the
+top's root waits only while a bare trunk comes later than that aim. As built
+(run 018, flat, late derated arrivals), the partitions come 3 to 19 ps after
+the top's mean at SS and 18 to 28 ps before it at FF.
+
+Limits and margins, over every flop and SRAM clock pin of both levels, from
+the flat arrival tables of run 018:
+
+====================  =========  ================  ================
+Figure                Limit      SS                FF
+====================  =========  ================  ================
+insertion, port to    600 ps     579.0 ps          344.7 ps
+any sink                         (margin 21.0)     (margin 255.3)
+skew across both      100 ps     88.4 ps           57.7 ps
+levels                           (margin 11.6)     (margin 42.3)
+====================  =========  ================  ================
+
+At SS the skew runs from the lanes' earliest SRAM taps to the route's latest
+registers (42 ps over the route's own mean); at FF from the route's VRF table
+tap to the top's arbiter. The insertion margin at SS is what a partition tree
+may grow before the top's registers must wait at the root for it.
+
+The port budgets count from the register at the mean arrival of a level's
+registers. Flat, that mean is every level's, nine tenths of them in the
+partitions, so the partitions' offsets move it about 10 ps later at SS and 20
+ps earlier at FF than the top's own: the chip ports' paths into the top's
+egress flops, which ``out_ready`` reaches through two gates, lose that window
+in flat timing (run 017).
+
+Hold buffers must stay under 10% of cell area. The top repairs hold once its
+tree is built and, after routing, by an ECO on the extracted layout; it does
+not repair hold at global routing, whose estimate puts its tree up to 50 ps
+late at FF (run 017).
 
 Power plan
 ----------

@@ -39,3 +39,12 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 014,2026-12-24,route,sign-off,49.1,0,11.9,,0,2261,"SIGNOFF PASS, 27 checks; drop 0.45%"
 014,2026-12-24,paddlefish,sign-off,22.4,0,2.4,,248,5490,"FAIL drc (M4.W.3 over the route's VRF table) and an exception matching no path; 26 pass"
 015,2026-12-24,all,own checks,-19.5,,-0.6,,,,"flat timing on one port path; skew 110.7 ps at SS, 36.5 at FF; insertion 589.1 ps; budgets pass"
+017,2026-12-24,paddlefish,drc class,,,,,0,,"VRF straps 0.12 um at 0.54 um pitch; route drop 0.456%; 248 M4.W.3 markers before (run 014), 0 in run 018"
+017,2026-12-24,paddlefish,constraints class,,,,,,,"flow-only false path moved to paddlefish_flow.sdc; exception check passes (run 018)"
+017,2026-12-24,paddlefish,flow-signoff class,16.8,,-18.3,,,,"flow final report within 7 ps of sign-off after via resistance and mode files (pass a: flow +12.0/-16.2)"
+017,2026-12-24,all,clock class,,,,,,,"skew SS 110.7 -> 88.4 ps, FF 47.1 -> 57.7 ps over every flop and SRAM pin; root buffer, two-corner aim"
+017,2026-12-24,paddlefish,hold class,,,,,,5012,"top hold buffers 22.7% -> 12.9% of its cell area: no hold repair at global routing, routed hold ECO"
+017,2026-12-24,all,flat class,8.1,,-9.7,,,,"pass d flat: out_ready windows; margins 670/-12 (d), 660/-28 (e: -19.3 setup), 665/-20 (f: -24.3 setup)"
+018,2026-12-24,lane,sign-off,88.4,0,4.4,,0,5213,"SIGNOFF PASS, make signoff on 93fed9d"
+018,2026-12-24,route,sign-off,44.8,0,3.3,,0,2263,"SIGNOFF PASS; drop 0.46%"
+018,2026-12-24,paddlefish,sign-off,17.8,0,1.3,,0,5012,"SIGNOFF PASS; drop 0.50%; 286 of 1,428 DRC windows"

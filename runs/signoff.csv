@@ -15,30 +15,30 @@ lane,timed_endpoints,37788
 lane,wire_length_um,252412
 paddlefish,bench_latency_cycles,40
 paddlefish,bench_packet_rate_gpps,1
-paddlefish,cell_area_um2,5490.36
+paddlefish,cell_area_um2,5011.92
 paddlefish,core_area_um2,138322
 paddlefish,die_area_um2,140229
 paddlefish,excepted_endpoints,368
-paddlefish,exceptions,17
-paddlefish,hold_slack_ns,0.002354
+paddlefish,exceptions,16
+paddlefish,hold_slack_ns,0.001256
 paddlefish,max_delays_ns,1
 paddlefish,period_ns,1
-paddlefish,power_mw,7.55733
-paddlefish,setup_slack_ns,0.022417
-paddlefish,synth_cells,17739
+paddlefish,power_mw,7.58303
+paddlefish,setup_slack_ns,0.017827
+paddlefish,synth_cells,17734
 paddlefish,timed_endpoints,34460
-paddlefish,wire_length_um,403096
+paddlefish,wire_length_um,392749
 route,bench_latency_cycles,40
 route,bench_packet_rate_gpps,1
-route,cell_area_um2,2261.26
+route,cell_area_um2,2262.79
 route,core_area_um2,22355.1
 route,die_area_um2,23012.6
 route,excepted_endpoints,0
 route,exceptions,4
-route,hold_slack_ns,0.011897
+route,hold_slack_ns,0.003261
 route,period_ns,1
-route,power_mw,51.767
-route,setup_slack_ns,0.049128
+route,power_mw,51.8231
+route,setup_slack_ns,0.044842
 route,synth_cells,11250
 route,timed_endpoints,17022
-route,wire_length_um,243956
+route,wire_length_um,244546
