@@ -84,8 +84,15 @@ Layout budgets (``scripts/signoff/layout_budgets.py``), all pass::
   slvt-cells 1.42% of 162628 cells, at most 28%
   utilization lane 53.93%, route 51.36%; channels 10.80 to 10.82 um
 
-The four-state control outputs, scan shift, the views' check and the
-bad-input cases of every own check run after these in the same make; their
-lines were not in when this record was first written; they follow below.
+The make's own lines for the checks that had ended when this record was
+committed (20:09)::
+
+  flat-timing func SS: PASS        flat-timing func FF: FAIL, 1 failed
+  flat-timing shift SS: PASS       flat-timing shift FF: FAIL, 1 failed (the same hold path)
+  clock-arrival: PASS              layout-budgets: PASS
+  control-x: PASS                  scan-shift lane: PASS    scan-shift route: PASS
+
+The top's scan shift, the views' check and the bad-input cases of every own
+check were still running in the same make; they are not judged here.
 
 
