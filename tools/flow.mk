@@ -33,7 +33,9 @@ PNR_EFFORT_paddlefish = high
 
 results = build/$(1)/results/asap7/$(1)/base
 .SECONDEXPANSION:
-orfs = PNR_EFFORT=$(PNR_EFFORT_$(1)) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# the flow's stages run one after another: its floorplan constraints are written beside the floorplan database without a
+# rule of their own, so a parallel make of an empty build asks for them before they exist
+orfs = PNR_EFFORT=$(PNR_EFFORT_$(1)) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES_$(1)) DONT_USE_CELLS="$(DONT_USE_$(1))" CTS_ARGS="$(CTS_ARGS_$(1))" \
 	-o $(CURDIR)/$(call results,$(1))/1_2_yosys.v -o $(CURDIR)/$(call results,$(1))/1_2_yosys.sdc
