@@ -5,6 +5,11 @@ scan_held = "constants: {scan_en: 0, test_mode: 0}"
 MUTANT_PROOFS = gate-test-pins record-gate-63 record-gate-43 level2-hop-reset level3-child-ce vrf-table-ce \
 	level4-map-load level1-map-load session-read-way bridge-done-error
 
+# the same mutants under the top's access rules, or at a scope where the top reads the mutated value, as wrappers
+# in tb/partition_rules.sv
+MUTANT_PROOFS_RULES = session-read-way-rules level4-map-load-rules level1-map-load-rules bridge-done-error-ahb
+proof_rules_limits = "budget_rss_gb: 6"
+
 # every clock gate's test pin stuck at 0, which covers one gate's test_enable or scan_en stuck at 0
 proof_file_gate-test-pins = rtl/clock_gate.sv
 proof_edit_gate-test-pins = -e "s/assign test_enable = scan_en | test_mode;/assign test_enable = 1'b0;/"
@@ -77,6 +82,39 @@ proof_clocks_bridge-done-error = 'fabric_clk', 'core_clk'
 proof_job_bridge-done-error = "mode: reset" "reset: {ahb_rst_n: 0, fabric_rst_sync_n: 0, top_rst_n: 0, core_rst_sync_n: 0}" \
 	"reset_cycles: 4" "control_rule: off" "crossings: best_effort"
 
+# one configuration access open at a time
+proof_file_session-read-way-rules = $(proof_file_session-read-way)
+proof_edit_session-read-way-rules = $(proof_edit_session-read-way)
+proof_level_session-read-way-rules = lane
+proof_top_session-read-way-rules = lane_access_rule
+proof_extra_session-read-way-rules = tb/partition_rules.sv
+proof_job_session-read-way-rules = $(proof_job_session-read-way) $(proof_rules_limits)
+
+# one configuration access open at a time, each with req_valid low beside it
+proof_file_level4-map-load-rules = $(proof_file_level4-map-load)
+proof_edit_level4-map-load-rules = $(proof_edit_level4-map-load)
+proof_level_level4-map-load-rules = route
+proof_top_level4-map-load-rules = route_access_rule
+proof_extra_level4-map-load-rules = tb/partition_rules.sv
+proof_job_level4-map-load-rules = $(proof_job_level4-map-load) $(proof_rules_limits)
+
+proof_file_level1-map-load-rules = $(proof_file_level1-map-load)
+proof_edit_level1-map-load-rules = $(proof_edit_level1-map-load)
+proof_level_level1-map-load-rules = route
+proof_top_level1-map-load-rules = route_access_rule
+proof_extra_level1-map-load-rules = tb/partition_rules.sv
+proof_job_level1-map-load-rules = $(proof_job_level1-map-load) $(proof_rules_limits)
+
+# done_error seen only where the AHB slave reads it, behind the top's reset synchronizers
+proof_file_bridge-done-error-ahb = $(proof_file_bridge-done-error)
+proof_edit_bridge-done-error-ahb = $(proof_edit_bridge-done-error)
+proof_level_bridge-done-error-ahb = paddlefish
+proof_top_bridge-done-error-ahb = ahb_bridge_scope
+proof_extra_bridge-done-error-ahb = tb/partition_rules.sv
+proof_clocks_bridge-done-error-ahb = $(proof_clocks_bridge-done-error)
+proof_job_bridge-done-error-ahb = "mode: reset" "reset: {core_rst_n: 0, fabric_rst_n: 0}" "reset_cycles: 4" \
+	"control_rule: off" "crossings: best_effort" $(proof_rules_limits)
+
 proof_clocks = $(or $(proof_clocks_$(1)),'core_clk')
 proof_mutated = $(foreach file,$(call rtl_files,$(proof_level_$(1))),$(if $(filter $(file),$(proof_file_$(1))),mutant/rtl/$(notdir $(file)),$(CURDIR)/$(file)))
 
@@ -85,11 +123,16 @@ mutant-proofs:
 	status=0; for proof in $(MUTANT_PROOFS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) mutant-proof-$$proof || status=1; done; \
 	grep -H Verdict $(foreach proof,$(MUTANT_PROOFS),$(proof_dir)/$(proof)/eqcheck.log); exit $$status
 
+.PHONY: mutant-proofs-rules
+mutant-proofs-rules:
+	status=0; for proof in $(MUTANT_PROOFS_RULES); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) mutant-proof-$$proof || status=1; done; \
+	grep -H Verdict $(foreach proof,$(MUTANT_PROOFS_RULES),$(proof_dir)/$(proof)/eqcheck.log); exit $$status
+
 # Each mutant is an edit of a copy of one RTL file, synthesized and proved against the reference of the RTL at
 # the scope named, with the macros compared at their pins. Only exit 0 of the checker is a proof, and the trace
 # of a difference is kept beside its log.
-.PHONY: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
-$(addprefix mutant-proof-,$(MUTANT_PROOFS)): mutant-proof-%:
+.PHONY: $(addprefix mutant-proof-,$(MUTANT_PROOFS) $(MUTANT_PROOFS_RULES))
+$(addprefix mutant-proof-,$(MUTANT_PROOFS) $(MUTANT_PROOFS_RULES)): mutant-proof-%:
 	rm -rf $(proof_dir)/$* && mkdir -p $(proof_dir)/$*/reference $(proof_dir)/$*/mutant/rtl
 	sed $(proof_edit_$*) $(proof_file_$*) > $(proof_dir)/$*/mutant/rtl/$(notdir $(proof_file_$*))
 	! cmp -s $(proof_file_$*) $(proof_dir)/$*/mutant/rtl/$(notdir $(proof_file_$*))
