@@ -1,5 +1,6 @@
 include tools/flow.mk
 include tools/proofs.mk
+include tools/proofs_memory.mk
 
 LEVELS = lane route paddlefish
 OPENROAD ?= openroad
