@@ -1,6 +1,7 @@
 include tools/flow.mk
 include tools/proofs.mk
 include tools/proofs_memory.mk
+include tools/proofs_bridge.mk
 
 LEVELS = lane route paddlefish
 OPENROAD ?= openroad
