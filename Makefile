@@ -2,6 +2,7 @@ include tools/flow.mk
 include tools/proofs.mk
 include tools/proofs_memory.mk
 include tools/proofs_bridge.mk
+include tests/proofs/context/context.mk
 
 LEVELS = lane route paddlefish
 OPENROAD ?= openroad
