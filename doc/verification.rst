@@ -217,24 +217,32 @@ Surviving mutants
 -----------------
 
 The mutant checks leave the survivors below at each level, none of which a
-bench run can reach. Each was given to the equivalence checker against the
-RTL; the commands, verdicts and traces are in the run record *Equivalence
-proofs of the surviving mutants*.
+bench run can reach. Each is proved to change no output of its scope in
+functional mode, under the rules that the top keeps at that scope. The
+commands, verdicts, rules and what the proofs leave out are in the run records
+*Equivalence proofs of the surviving mutants* (lane 96 and 99) and *Proofs of
+the nine surviving mutants under the top's rules* (the rest).
 
 =============  =====================================================  ==================================
-Level, number  Change                                                 Outcome
+Level, number  Change                                                 Proof, scope and rules
 =============  =====================================================  ==================================
-lane 96, 99    a clock gate's test pin held at 0                      proved equivalent with ``scan_en``
-                                                                      and ``test_mode`` at 0 only
-lane 100,      a buffer record's clock gate enabled by its slot       not proved (no answer)
-top 99         alone
-lane 4         a session read's way taken in every cycle but the      not equivalent at the lane; needs
-               grant                                                  two accesses in flight
-route 99       one stage of level 2's hop-valid without reset         not proved (no answer) under the
-                                                                      top's two-cycle reset rule
-route 7, 8     a child array's or the VRF table's enable held high    not equivalent at the macro pin
-route 101,     level 4's bitmap register loaded after a write too,    not equivalent at the route; needs a
-top 92         level 1's in every cycle                               lookup beside a table access
-top 16         the bridge's answer error loaded in every cycle but    not equivalent at the bridge; the
-               the one that takes it                                  slave reads it only with ``done``
+lane 96, 99    a clock gate's test pin held at 0                      equivalence checker, lane, with
+                                                                      ``scan_en`` and ``test_mode`` at 0
+lane 100,      a buffer record's clock gate enabled by its slot       memory miter, k-induction,
+top 99         alone                                                  ``lane_buffer`` under the lane's
+                                                                      own spacing rule, proved apart
+lane 4         a session read's way taken in every cycle but the      miter, abc pdr, lane; one access
+               grant                                                  open at a time, resets of two
+                                                                      cycles or more
+route 99       one stage of level 2's hop-valid without reset         miter, abc pdr, route; resets of
+                                                                      two cycles or more
+route 7, 8     a child array's or the VRF table's enable held high    memory miter, k-induction, route;
+                                                                      one access open at a time
+route 101,     level 4's bitmap register loaded after a write too,    miter, abc pdr, route; one access
+top 92         level 1's in every cycle                               open at a time, in an empty request
+                                                                      slot, resets of two cycles or more
+top 16         the bridge's answer error loaded in every cycle but    two-clock miter, abc pdr, AHB slave
+               the one that takes it                                  with the bridge; a core edge in
+                                                                      every fabric period, resets of 16
+                                                                      fabric cycles
 =============  =====================================================  ==================================
