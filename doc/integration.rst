@@ -88,16 +88,19 @@ and memory clock pin of both levels, as Clock plan in :doc:`spec` describes.
 Measured on the flat design, with every partition's extracted parasitics:
 
 =================================  ========  ===================  ===================
-Figure                             Limit     SS (run 015)         FF (run 015)
+Figure                             Limit     SS (run 019)         FF (run 019)
 =================================  ========  ===================  ===================
-insertion, pin to any flop or      600 ps    589.1 ps             338.8 ps
+insertion, pin to any flop or      600 ps    579.0 ps             344.7 ps
 memory clock pin
-arrival at the flops                         478.5 to 589.1 ps    302.3 to 338.8 ps
-skew across both levels            100 ps    110.7 ps             36.5 ps
+arrival at the flops                         505.9 to 579.0 ps    297.2 to 344.7 ps
+arrival at the memory clock pins             490.6 to 543.3 ps    286.9 to 312.4 ps
+skew across both levels            100 ps    88.4 ps              57.7 ps
 =================================  ========  ===================  ===================
 
-The skew at SS misses its limit by 10.7 ps and is an open item of the design,
-with its cause in Clock plan in :doc:`spec`. These figures rest in part on the
+The figures count every flop and all 33 memory clock pins of both levels
+(45,850 flops), from the flat design's late arrivals with the 5% derate. The
+block keeps 21.0 ps of insertion and 11.6 ps of skew at SS; the clock plan in
+:doc:`spec` gives the figures behind these margins. They rest in part on the
 memories' typical-only timing views and are estimates.
 
 The port budgets count from the mean clock arrival at the block's registers,
@@ -110,9 +113,10 @@ insertion in their arcs, so a chip timer that uses them sees the block's ports
 as they are.
 
 ``fabric_clk`` reaches 156 flops at the west end: the AHB slave, the bridge's
-fabric half and the synchronizers into the fabric clock. Run 015 measured the
-core clock only, so the fabric tree has no measured insertion or skew. Its
-ports' budgets count from its own mean in the same way.
+fabric half and the synchronizers into the fabric clock. Their mean arrival is
+75.5 ps at SS and 45.7 ps at FF (sign-off, run 019); the flat arrival table
+covers the core clock only. The fabric ports' budgets count from that mean in
+the same way.
 
 Resets
 ------
@@ -293,9 +297,9 @@ Chain       Clock       Level              Flops   Inverts
 11          fabric_clk  top                156     no
 ==========  ==========  =================  ======  ========
 
-Lane ``i`` carries chains ``2i`` and ``2i+1``. The lengths are those of the
-layouts judged in run 014, 46,006 flops in all, which run 015's shift
-simulation passed through every chain. A chain inverts when its length is odd,
+Lane ``i`` carries chains ``2i`` and ``2i+1``. The lengths are those of
+release 1.0 (run 019), 46,006 flops in all, which that run's shift simulation
+of the final netlists traced through every chain. A chain inverts when its length is odd,
 because every stage shifts through the flop's inverted output. A partition's
 chains pass through the top with no flop of the top in them.
 
@@ -308,7 +312,8 @@ length of a load: 7,025 cycles, 70.25 us. ``test_mode`` and ``scan_en`` must be
 Capture is not a constrained mode. A capture at the shift frequency with
 ``test_mode`` high clocks every register through open clock gates, on the
 functional data paths and the tree as built, whose hold is timed in the
-functional mode (run 015 left one port path 0.6 ps short at FF). At-speed
+functional mode (the flat design leaves one chip input path, out3_ready,
+9.7 ps short of hold at FF, run 019). At-speed
 capture has not been analysed. Paths between the two
 clock domains pass only through synchronizers and have no hold analysis in
 any mode, so a pattern should capture the two domains in separate cycles, or

@@ -48,4 +48,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 018,2026-12-24,lane,sign-off,88.4,0,4.4,,0,5213,"SIGNOFF PASS, make signoff on 93fed9d"
 018,2026-12-24,route,sign-off,44.8,0,3.3,,0,2263,"SIGNOFF PASS; drop 0.46%"
 018,2026-12-24,paddlefish,sign-off,17.8,0,1.3,,0,5012,"SIGNOFF PASS; drop 0.50%; 286 of 1,428 DRC windows"
+019,2026-12-24,lane,release,88.4,0,4.4,,0,5213,"SIGNOFF PASS under the release bars, fresh clone of 35f7adc, empty build; layout equal to run 018"
+019,2026-12-24,route,release,44.8,0,3.3,,0,2263,"SIGNOFF PASS under the release bars; drop 0.456%"
+019,2026-12-24,paddlefish,release,17.8,0,1.3,,0,5012,"SIGNOFF PASS under the release bars; drop 0.505%; flat FF hold -9.7 ps stays open"
 020,2026-12-24,all,mutant proofs,,,,,,,"9 survivors proved under the top's rules, functional mode, RTL: memory miters by k-induction (route 7 8, lane 100, top 99), partition miters by abc pdr (lane 4, route 99 101, top 92), bridge miter by abc pdr (top 16)"
