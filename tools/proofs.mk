@@ -178,3 +178,30 @@ random-start-runs:
 	  tail -1 $$log | grep -q '^BENCH PASS$$' || status=1; \
 	  echo "$$run: $$(grep -h '^BENCH' $$log)"; \
 	done; exit $$status
+
+# every bench run with the checker of the top's access rules bound into the design, which the partitions' proofs
+# assume; the checker inverted has to fail on the first run
+access_rule_dir ?= $(realpath build)/access-rule
+access_rule_files = $(call rtl_files,paddlefish) $(wildcard sim/*.sv) tests/proofs/access_rule_check.sv $(1) $(bench_files)
+
+.PHONY: access-rule-runs
+access-rule-runs:
+	mkdir -p $(access_rule_dir)
+	printf '%s\n' $(call access_rule_files,tests/proofs/access_rule_bind.sv) > $(access_rule_dir)/files.f
+	status=0; for run in $(bench_runs); do \
+	  log=$(access_rule_dir)/$${run#+test=}.log; \
+	  $(POPPY) sim --timescale 1ns/1ps --threads 1 --build-threads $(NUM_CORES) --seed 1 -f $(access_rule_dir)/files.f --top paddlefish_tb \
+	    $$run +period_ns=1 > $$log 2>&1 || status=1; \
+	  grep -q '^BENCH PASS$$' $$log && ! grep -q '^BENCH FAIL' $$log && grep -q '^RULE accesses' $$log || status=1; \
+	  echo "$$run: $$(grep -h '^BENCH' $$log | tail -1), $$(grep -h '^RULE' $$log)"; \
+	done; exit $$status
+
+.PHONY: access-rule-case
+access-rule-case:
+	mkdir -p $(access_rule_dir)/case
+	sed "s/\.INVERT(1'b0)/.INVERT(1'b1)/" tests/proofs/access_rule_bind.sv > $(access_rule_dir)/case/access_rule_bind.sv
+	! cmp -s tests/proofs/access_rule_bind.sv $(access_rule_dir)/case/access_rule_bind.sv
+	printf '%s\n' $(call access_rule_files,$(access_rule_dir)/case/access_rule_bind.sv) > $(access_rule_dir)/case/files.f
+	! $(POPPY) sim --timescale 1ns/1ps --threads 1 --build-threads $(NUM_CORES) --seed 1 -f $(access_rule_dir)/case/files.f \
+	  --top paddlefish_tb +test=tables +period_ns=1 > $(access_rule_dir)/case/tables.log 2>&1
+	grep -m1 'cfg_valid' $(access_rule_dir)/case/tables.log
