@@ -49,11 +49,14 @@ the mutant answers OKAY where the original answers ERROR. Both inputs break
 the specification (Resets and clocks), and the checker ticks its clocks
 independently, so no wrapper can hold it to the clock ratio.
 
-The two access rules were also checked on the top: all nine bench runs passed
-with assertions on each partition's ``cfg_valid`` and ``cfg_ack`` added to a
-scratch copy of the bench, over 5,500 configuration accesses, and a negated
-copy of the assertions failed. The assertions reach inside the design, which
-the sign-off bench may not do, so they are not part of the bench.
+The two access rules are also checked on the top. ``make access-rule-runs``
+binds a checker (``tests/proofs/access_rule_check.sv``) into the design and
+runs all nine bench runs in the simulator: each ends BENCH PASS with no error
+of the checker, over 6,823 configuration accesses in all (between 52 and 1,111
+for each partition and run). ``make access-rule-case`` inverts the checker,
+which then fails on the first access of the ``tables`` run. The checker reaches
+inside the design, which the sign-off bench may not do, so it stands beside the
+bench and not in it.
 
 Third attempt: model checking of miters
 ---------------------------------------
@@ -160,8 +163,9 @@ What the proofs do not cover
 - Functional mode only, and the RTL only.
 - Each claim holds under its rules, which are assumed and not proved at the
   top: the one-access rule and the empty request slot were read in the top's
-  RTL and asserted in a scratch bench run; the reset lengths and the clock
-  ratio are the specification's.
+  RTL and are held on every bench run by ``make access-rule-runs``, which is
+  simulation and not a proof; the reset lengths and the clock ratio are the
+  specification's.
 - Lane 4 is compared from the end of a three-cycle reset, so that registers
   without a reset hold the same unknown value in both designs. Compared from
   power-up it fails at step 1: a read in flight at power-up loads the holding
