@@ -226,3 +226,4 @@ own-checks-cases:
 
 # hand-off views and their own check
 include views.mk
+include scripts/signoff/clock_offsets.mk
