@@ -21,10 +21,12 @@ rtl_files = $(shell python3 -c "import json; print(' '.join(json.load(open('desi
 HARD_BLOCKS_paddlefish = lane route
 
 # the tree builder spends skew on timing unless it is bounded: 25 ps keeps the registers at the ports within 30 ps of the
-# mean at every level, which the input budgets count from; the top's tree is built from strong cells alone
+# mean at every level, which the input budgets count from; the top's tree takes the partitions' RVT buffer sizes with at
+# most 100 um between cells, so that its stages gain from SS to FF as the partitions' do
 CTS_ARGS_lane = -max_skew 25
 CTS_ARGS_route = -max_skew 25
-CTS_ARGS_paddlefish = -max_skew 25 -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+CTS_ARGS_paddlefish = -max_skew 25 -distance_between_buffers 100 -buf_list {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R \
+	BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 
 # the top's arbiter and long wires close only with the router's higher optimization effort
 PNR_EFFORT_lane = normal
@@ -65,7 +67,14 @@ write_defs = for stage in $(2); do \
 .PHONY: synth-lane synth-route synth-paddlefish
 synth-lane synth-route synth-paddlefish: synth-%: build/%/synth.v
 
-build/%/synth.v: tools/synth.tcl constraints/%.sdc designs/%.json $$(call rtl_files,$$*)
+# a level's source list, rewritten only when it changes, so that an edit of the bench's part of its design description
+# leaves the netlist standing
+build/%/design_files.txt: designs/%.json
+	mkdir -p $(@D)
+	python3 -c "import json; print('\n'.join(json.load(open('$<'))['files']))" > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/%/synth.v: tools/synth.tcl constraints/%.sdc build/%/design_files.txt $$(call rtl_files,$$*)
 	mkdir -p build/$*
 	RTL_FILES="$(or $(RTL_FILES),$(call rtl_files,$*))" HARD_BLOCKS="$(HARD_BLOCKS_$*)" SYNTH_SDC=constraints/$*.sdc NUM_CORES=$(NUM_CORES_$*) \
 	  $(GATESYN) tools/synth.tcl $* build/$* > build/$*/synth.log 2>&1 || (tail -20 build/$*/synth.log; exit 1)
@@ -120,6 +129,17 @@ finish-lane finish-route finish-paddlefish: finish-%: route-%
 	  for view in def gds v; do cp $(call results,$*)/6_final.$$view build/$*/final.$$view; done
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/scripts/report_final.tcl RUN_LOG_NAME_STEM=final_timing > /dev/null
 	grep -E '^(slow|fast|typical|cell area)' build/$*/logs/asap7/$*/base/final_timing.log | tee build/$*/final_timing.txt
+
+# the core clock's tree of a saved stage, part by part and level by level: cells, fanout, wire and stage delay at SS and
+# FF without derates, on the placement estimate, or on the flow's extraction for the finished layout
+TREE_STAGE ?= 4_1_cts
+.PHONY: clock-tree-levels-paddlefish
+clock-tree-levels-paddlefish:
+	$(call orfs,paddlefish) run RUN_SCRIPT=$(CURDIR)/scripts/clock_tree_levels.tcl RUN_LOG_NAME_STEM=tree_levels_$(TREE_STAGE) \
+	  TREE_STAGE=$(TREE_STAGE) > /dev/null
+	sed -n '/^part /,$$p' build/paddlefish/logs/asap7/paddlefish/base/tree_levels_$(TREE_STAGE).log \
+	  | tee build/paddlefish/tree_levels_$(TREE_STAGE).txt
+	grep -q register-tree build/paddlefish/tree_levels_$(TREE_STAGE).txt
 
 # global placement only, as far as CI takes the main partition
 .PHONY: global-place-lane
