@@ -8,9 +8,8 @@ source $::env(PROJECT_DIR)/constraints/paddlefish.sdc
 # has such a path.
 set_false_path -setup -from [get_ports {scan_en test_mode}] -to [get_clocks fabric_clk]
 
-# flat timing counts the chip ports' budgets from the mean of every level's registers, which the partitions move about
-# 10 ps later at SS and 20 ps earlier at FF than the top's own mean; out_ready reaches its egress flops through two
-# gates, with little room either way, so the flow closes it part of that inside its budget: wider margins traded the
-# miss between the corners (run 017)
-set_input_delay {*}$core -max 670 [get_ports {out?_ready}]
-set_input_delay {*}$core -min -12 [get_ports {out?_ready}]
+# flat timing counts the chip ports' budgets from a partition's register at the flat mean, which shares only the clock
+# root with the top's egress flops, where the top alone counts from one of its own registers: with both trees gaining
+# alike, the out_ready paths read 8.7 ps tighter on hold at FF flat than alone, and 3.7 ps looser on setup at SS (run
+# 021), so the flow closes hold 9 ps inside its budget and setup at the budget itself
+set_input_delay {*}$core -min -9 [get_ports {out?_ready}]
