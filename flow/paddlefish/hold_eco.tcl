@@ -16,8 +16,10 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
-# the flow's view already holds the flat margins on the chip ports, so the ECO aims at zero there
-set margin 0.0
+# sign-off's own extraction read the top's hold up to 3.6 ps shorter than this one, on the top's own registers, on
+# layouts that the ECO had left at +1.6 and +3.4 ps (run 021): the ECO aims 6 ps inside the flow's view, whose chip ports
+# already hold the flat margins
+set margin 6.0
 
 set short {}
 foreach pin [all_registers -data_pins] {
