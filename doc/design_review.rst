@@ -201,3 +201,73 @@ stood. The bench prints a line for each, starting with ``CASE1`` to ``CASE5``.
        handshakes; ``backtoback``, ``CASE5``: full rate with rule-store holds
        and random egress stalls, headers in and results out counted per lane.
        The partitions' own boundaries are seen only through the chip's ports.
+
+The top register tree of release 1.1 (the specification's clock plan, top
+register tree) was read by a reviewer who had no part in it, with the
+requirements and two trial layouts of the top. The reviewer worked the
+``out_ready`` window at both corners, skew over every flop and SRAM pin,
+insertion, hold at every partition boundary and the hold-buffer share through
+them, measured each in flat timing, and reported the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Outcome
+     - Fix
+     - Covered by
+   * - DR-19
+     - Two routings of the same tree put every top register 9 to 11 ps apart:
+       the tree's first net, about 200 um in two branches, routed at 27.5 fF
+       in one and 31.0 fF in the other. The trunks' aim of -40 ps, set from
+       one routing, left the top 7.7 ps after the flat mean in the other, the
+       arbiter, steering and control decode up to 23.5 ps after it at SS, and
+       132 partition-output endpoints under 20 ps of hold at FF.
+     - open
+     - Each layout is judged by its own flat offsets, not by the aim. Not
+       done: a first net split into branches of 50 um or less, and the trunks
+       trimmed after routing from the extracted offsets.
+     - ``make clock-offsets`` and flat timing on every layout; run 021 gives
+       both trials and the final layout
+   * - DR-20
+     - One trunk delay buffer moves a partition's summed offset by 27 to
+       32 ps, and the flow assumed 22 ps for the first: lane 3 went from 12.3
+       ps under the aim to 19.5 ps over it. One buffer more or less on a trunk
+       moves the SS skew across the 100 ps limit (89.5 ps in the trial).
+     - fixed
+     - The first step is assumed at 28 ps, and a last buffer that leaves the
+       trunk farther from the aim than before is taken out again.
+     - the flow's trunk messages in the clock tree stage; the clock-arrival
+       check's skew at SS and FF
+   * - DR-21
+     - The trunks are still ``BUFx16f_L`` on stages of 55 to 88 um and gain
+       1.46 to 1.53 from SS to FF, and the register tree's first two routed
+       stages 1.49 and 1.55, so one aim on the sum of the two offsets leaves
+       partitions about 8 ps apart between the corners (lane 0 -20.5 / -12.4
+       ps, route -13.7 / -21.1 ps in the trial).
+     - open
+     - Not done in release 1.1: RVT trunk cells on stages of 50 um or less,
+       or SS and FF aimed apart. The boundary hold stays met in flat timing.
+     - flat boundary reports at SS and FF; ``make clock-offsets``
+   * - DR-22
+     - The clock plan's limits table, the pins that set the skew and the
+       flow constraints' comment on the flat mean still gave run 018's
+       figures, and the level count counted the root and its delay buffers.
+     - fixed
+     - The specification and the flow constraints take their figures from
+       run 021's final layout.
+     - run 021
+   * - DR-23
+     - The flow's hold margin on ``out_ready`` carries the flat window: the
+       trial met flat hold there by 6.1 ps with a margin of 12 ps, while the
+       flow's own final view read -1.5 ps. Removing the margin on the
+       proposal's reasoning would bring the miss back. The setup margin of
+       20 ps was no longer needed.
+     - fixed
+     - The margins are derived from the final tree: flat reads these paths
+       8.7 ps tighter on hold at FF and 3.7 ps looser on setup at SS than the
+       top alone, so the flow holds 9 ps of hold margin and none on setup.
+     - flat timing ``chip inputs`` at FF and SS; the out_ready window of
+       ``make clock-offsets``

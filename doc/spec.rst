@@ -582,6 +582,28 @@ scan enable pin to ``scan_en``, and stitches the chains after global placement.
 The clock gates take ``scan_en`` or ``test_mode`` as their test enable, so
 either one holds every gate open. ``test_mode`` has no other use.
 
+Test enables
+~~~~~~~~~~~~
+
+Every clock gate of every level, in either clock domain, has
+``scan_en | test_mode`` as its test enable:
+
+- While ``test_mode`` is high, or ``scan_en`` is high, each of the two alone,
+  every clock gate passes every rising edge of its clock, whatever its
+  functional enable, and every register behind a gate is clocked on each edge
+  as an ungated register is.
+- With both low, a gate passes an edge only in a cycle whose functional enable
+  is high.
+- In the RTL the two inputs reach nothing but the gates' test enables. In the
+  layouts ``scan_en`` also selects the scan input of every flop.
+- While either is high, the registers' contents and the block's outputs are not
+  defined. The block is used again only after both resets at their minimum
+  length and after its tables are written again.
+
+The bench run ``test=testmode`` holds each input high alone, with both clocks
+running, and fails if any clock gate's output misses a rising edge of its clock
+meanwhile (see the verification notes).
+
 In shift mode ``scan_en`` and ``test_mode`` are high and both clock ports carry
 the 100 MHz shift clock. The constraints of that mode time the ports at 2 ns
 outside a 10 ns period. No capture mode is constrained.
@@ -825,48 +847,112 @@ on their inputs.
 
 At the top, a buffer beside the ``core_clk`` port takes the port's net alone,
 so that the board's driver sees one load and the tree's later cells leave its
-timing as measured. The top's own tree is built to 25 ps of skew from strong
-cells. Each partition clock pin has a trunk of its own from that buffer:
-repeaters at most 90 um apart along the south strip, the last beside the pin,
-and delay buffers at the trunk's head.
+timing as measured. Each partition clock pin has a trunk of its own from that
+buffer: repeaters at most 90 um apart along the south strip, the last beside
+the pin, and delay buffers at the trunk's head.
 
-The trees do not scale alike between the corners. A partition's tree is small
-cells and gains 1.79 times from SS to FF (lane 308.6 / 171.8 ps); the top's tree
-and the trunks are long wires driven by strong cells and gain about 1.57 times.
-Balanced at one corner, a partition misses the top's registers by about 24 ps
-at the other. Each trunk is therefore delayed until its partition's offsets
-against the top's mean at SS and at FF add up to a set aim, -25 ps on the
-placement estimate, which the routed layout moves about 20 ps later in sum; the
-top's root waits only while a bare trunk comes later than that aim. As built
-(run 018, flat, late derated arrivals), the partitions come 3 to 19 ps after
-the top's mean at SS and 18 to 28 ps before it at FF.
+Top register tree
+~~~~~~~~~~~~~~~~~
+
+The chip ports' budgets count from the register nearest the mean arrival of all
+registers, nine tenths of them in the partitions, so the top's own registers
+must arrive with the partitions' at both corners. A partition's tree is small
+RVT cells in short stages, bound by the cells' delay, and gains 1.80 times from
+SS to FF (lane 308.6 / 171.8 ps, route 334.6 / 184.7 ps). The top's register
+tree was built of strong LVT cells (``BUFx12f``, ``BUFx16f``, ``BUFx24``) on
+stages of 70 to 125 um; on the same wire at both corners those stages gained
+only 1.44 to 1.54, and the whole tree about 1.55. The top's registers then came
+9 ps before the flat mean at SS and 19 ps after it at FF (run 019), which took
+the window of the ``out_ready`` paths into the egress flops.
+
+The top's register tree is now built like a partition's:
+
+- cells: the partitions' RVT sizes, ``BUFx6f`` to ``BUFx24`` (``_R``), and the
+  clock gates' ``ICGx2``; the root buffer, the delay buffers at the root and the
+  trunks stay as they were;
+- stage length: at most 100 um of wire between two cells of the tree;
+- skew: 25 ps, as at every level.
+
+As built at the clock tree stage of the final layout (run 021, placement
+estimate, nominal, one branch from the port):
+
+==============  ======  =====================  ========  =========  =========  =========
+Part            Stages  Cells                  Wire per  SS per     FF per     Gain
+                                               stage     stage      stage
+==============  ======  =====================  ========  =========  =========  =========
+root buffer     1       ``BUFx16f_L``          35 um     26 ps      16 ps      1.64
+upper tree      7       ``BUFx24_R`` to        66-184    36-49 ps   21-30 ps   1.60-1.70
+                        ``BUFx8_R``            um
+gates and       4       ``BUFx6f_R`` to        22-38 um  27-41 ps   14-22 ps   1.77-2.00
+leaves                  ``BUFx16f_R``,
+                        ``ICGx2_R``
+==============  ======  =====================  ========  =========  =========  =========
+
+The builder counts 11 levels and 399 cells, against 13 levels and 392 cells
+before. One branch below the root buffer takes 448 ps at SS and 261 ps at FF
+(1.72); the tree it replaced took 376 and 244 ps (1.54) below four root delay
+buffers. The new tree reaches the partitions' arrival by itself, so the root
+has no delay buffer. The placement estimate puts the top's registers at a mean
+of 515 ps at SS and 307 ps at FF from the port.
+
+Each trunk waits at its head until its partition's offsets against the top's
+mean at SS and at FF add up to a set aim, with the count of delay buffers that
+comes nearest it. A delay buffer moves that sum by 27 to 32 ps. The placement
+estimate times a trunk's wires at M5's figures, while the router gives them the
+tree's non-default rule of double spacing across M4 to M7: extracted, each
+micron of trunk came 0.053 ps earlier at SS and 0.039 ps at FF (run 021), which
+the aim takes off. The aim is -40 ps on the corrected estimate. The top's root
+waits only while a bare trunk comes later than that aim.
+
+Routed, flat, with late derated arrivals (run 021, the top on the flow's
+extraction, the partitions on sign-off's), each group's mean against the flat
+mean of all 45,850 registers:
+
+=======================  ============  ============
+Group                    SS            FF
+=======================  ============  ============
+top ingress registers    -10.2 ps      -0.3 ps
+top egress registers     -2.3 ps       +2.5 ps
+top other registers      +5.3 ps       +8.4 ps
+lanes 0 to 3             -10.3 to      -3.9 to
+                         +10.3 ps      +9.6 ps
+route                    -5.6 ps       -13.7 ps
+=======================  ============  ============
+
+The top's egress registers move 4.8 ps from SS to FF against the flat mean,
+where they moved 24.8 ps before (run 019). Two routings of the same tree
+placed the top's registers up to 11 ps apart (the tree's first net, about 200
+um long, came out 27.5 fF in one and 31.0 fF in the other), so each layout is
+judged on its own flat offsets.
 
 Limits and margins, over every flop and SRAM clock pin of both levels, from
-the flat arrival tables of run 018:
+the same flat run:
 
 ====================  =========  ================  ================
 Figure                Limit      SS                FF
 ====================  =========  ================  ================
-insertion, port to    600 ps     579.0 ps          344.7 ps
-any sink                         (margin 21.0)     (margin 255.3)
-skew across both      100 ps     88.4 ps           57.7 ps
-levels                           (margin 11.6)     (margin 42.3)
+insertion, port to    600 ps     568.7 ps          330.4 ps
+any sink                         (margin 31.3)     (margin 269.6)
+skew across both      100 ps     89.8 ps           52.2 ps
+levels                           (margin 10.2)     (margin 47.8)
 ====================  =========  ================  ================
 
-At SS the skew runs from the lanes' earliest SRAM taps to the route's latest
-registers (42 ps over the route's own mean); at FF from the route's VRF table
-tap to the top's arbiter. The insertion margin at SS is what a partition tree
-may grow before the top's registers must wait at the root for it.
+At SS the skew runs from the route's level-2 child SRAM tap (478.9 ps) to lane
+3's latest registers (568.7 ps); at FF from the route's VRF table tap to lane
+3. One trunk delay buffer more or less moves a partition by 13 to 22 ps, more
+than the skew margin at SS, which is why the count is the one nearest the aim.
 
-The port budgets count from the register at the mean arrival of a level's
-registers. Flat, that mean is every level's, nine tenths of them in the
-partitions, so the partitions' offsets move it about 10 ps later at SS and 20
-ps earlier at FF than the top's own: the chip ports' paths into the top's
-egress flops, which ``out_ready`` reaches through two gates, lose that window
-in flat timing (run 017).
+The port budgets count from the register at the mean arrival of all
+registers. Flat, that register is a partition's and shares only the clock root
+with the top's egress flops; for the top alone it is one of the top's own. With
+the trees gaining alike, the ``out_ready`` paths read 8.7 ps tighter on hold at
+FF flat than alone and 3.7 ps looser on setup at SS, so the flow closes their
+hold 9 ps inside the budget and their setup at the budget.
 
 Hold buffers must stay under 10% of cell area. The top repairs hold once its
-tree is built and, after routing, by an ECO on the extracted layout; it does
+tree is built and, after routing, by an ECO on the extracted layout, aimed 6 ps
+inside the flow's view because sign-off's extraction read the top's own hold up
+to 3.6 ps shorter (run 021); it does
 not repair hold at global routing, whose estimate puts its tree up to 50 ps
 late at FF (run 017).
 
