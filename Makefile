@@ -2,6 +2,7 @@ include tools/flow.mk
 include tools/proofs.mk
 include tools/proofs_memory.mk
 include tools/proofs_bridge.mk
+include tools/testmode.mk
 include tests/proofs/context/context.mk
 
 LEVELS = lane route paddlefish
@@ -92,7 +93,7 @@ $(addprefix signoff-,$(LEVELS)): signoff-%: finish-%
 	grep -E '^SIGNOFF' build/signoff/$*.log
 
 # the project's own checks, each going on past the failures of the others
-OWN_CHECKS = flat-timing clock-arrival layout-budgets control-x scan-shift check-views own-checks-cases
+OWN_CHECKS = flat-timing clock-arrival layout-budgets control-x scan-shift testmode-run check-views own-checks-cases
 .PHONY: own-checks
 own-checks:
 	status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
@@ -222,6 +223,7 @@ own-checks-cases:
 	$(call scan_shift,lane,$(own_dir)/cases/lane.v,$(own_dir)/cases/scan) > $(own_dir)/cases/scan_shift.txt; \
 	  cat $(own_dir)/cases/scan_shift.txt; grep -q '^FAIL chain-[0-9]* shift' $(own_dir)/cases/scan_shift.txt
 	$(MAKE) --no-print-directory check-views-case
+	$(MAKE) --no-print-directory testmode-case
 	@echo "own-checks-cases: every bad input was refused"
 
 # hand-off views and their own check

@@ -600,9 +600,9 @@ Every clock gate of every level, in either clock domain, has
   defined. The block is used again only after both resets at their minimum
   length and after its tables are written again.
 
-The bench run ``test=testmode`` holds each input high alone, with both clocks
-running, and fails if any clock gate's output misses a rising edge of its clock
-meanwhile (see the verification notes).
+The project's run ``test=testmode`` (``make testmode-run``) holds each input
+high alone, with both clocks running, and fails if any clock gate's output
+misses a rising edge of its clock meanwhile (see the verification notes).
 
 In shift mode ``scan_en`` and ``test_mode`` are high and both clock ports carry
 the 100 MHz shift clock. The constraints of that mode time the ports at 2 ns

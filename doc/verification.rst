@@ -41,11 +41,40 @@ Run              Stimulus and main checks
                  alone under full traffic
 ``resetrandom``  random start state, both resets, each reset in every cycle of
                  a rule write between the clocks
+``testmode``     ``test_mode`` and then ``scan_en`` high alone through a core
+                 reset, the clear and idle cycles; every clock gate must pass
+                 every rising edge of its clock (``make testmode-run``, not a
+                 run of the sign-off bench)
 ===============  ================================================================
 
 Every reset that the bench applies is held low for exactly 32 ns, the minimum
 of 16 ``fabric_clk`` cycles, whichever of the two resets it is and whether
 alone or together.
+
+The ``testmode`` run holds ``test_mode`` high alone and then ``scan_en`` high
+alone, each for 360 core cycles with both clocks running and no traffic. Each
+phase starts with a core reset, because only the reset and the clear hold
+``in<i>_ready`` low, which is the enable of the lanes' input gates. Every other
+gate has its enable low in the idle cycles after the clear, so in the RTL every
+gate meets at least 73 rising edges with its enable low in each phase. A
+checker bound into the kit's gate cell, ``ICGx2_ASAP7_75t_R``, reaches every
+gate of every level, 701 in the RTL. Once either input has been high for two
+fabric periods, the bench wakes every checker a quarter of a core period after
+each rising edge of ``core_clk``, away from the edges of both clocks, and a
+gate whose clock is high must then have its gated clock high, or the run
+fails. Registers and outputs are undefined from the first phase on, so the run
+judges nothing else.
+
+The sign-off command refuses a bench that binds into the design (its design
+check, ``bench/inside``), so the run is not one of the sign-off bench's nine:
+``make testmode-run`` runs it in the simulator with the checker, as one of the
+project's own checks, and ``make testmode-case`` ties the test enable low in a
+copy of ``clock_gate`` and requires the run to fail there (701 gates report a
+missed edge). With the checker and the run added to the bench list, the
+sign-off mutant check alone (``--only mutants``, which leaves the design check
+out) caught lane mutants 96 and 99 with ``testmode`` (run 022); no survivor of
+that kind remained at route or top. In the sign-off runs
+themselves, 96 and 99 stay survivors.
 
 Reset requirements
 ------------------
@@ -227,7 +256,9 @@ the nine surviving mutants under the top's rules* (the rest).
 Level, number  Change                                                 Proof, scope and rules
 =============  =====================================================  ==================================
 lane 96, 99    a clock gate's test pin held at 0                      equivalence checker, lane, with
-                                                                      ``scan_en`` and ``test_mode`` at 0
+                                                                      ``scan_en`` and ``test_mode`` at 0;
+                                                                      caught with either high by
+                                                                      ``make testmode-run``
 lane 100,      a buffer record's clock gate enabled by its slot       memory miter, k-induction,
 top 99         alone                                                  ``lane_buffer`` under the lane's
                                                                       own spacing rule, proved apart

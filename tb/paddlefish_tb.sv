@@ -62,6 +62,7 @@ package paddlefish_bench;
   localparam int HREADYOUT_BOUND = 16;
   localparam int RESET_ACTS = 10;
   localparam int FABRIC_RESET_ACTS = 4;
+  localparam int TEST_IDLE_CYCLES = 64;
 
   typedef struct {
     bit first;
@@ -103,6 +104,7 @@ package paddlefish_bench;
     longint fabric_cycle;
     bit checking;
     bit fabric_checking;
+    bit test_inputs_raised;
     int reset_events;
 
     // ingress side
@@ -438,7 +440,7 @@ package paddlefish_bench;
           end
         end
       end
-      if (!ports.core_rst_n && cycle - core_assert_cycle == RESET_ACTS) begin
+      if (!ports.core_rst_n && cycle - core_assert_cycle == RESET_ACTS && !test_inputs_raised) begin
         checking = 1'b1;
       end
 
@@ -3286,6 +3288,34 @@ package paddlefish_bench;
       release_summary();
     endtask
 
+    // test enables
+
+    // One test input high alone, with both clocks running and no traffic, through a core reset, the clear that
+    // follows and idle cycles after it. The reset and the clear hold in_ready low, which enables the lanes' input
+    // gates, and the idle cycles leave every other enable low. The checker bound into every clock gate judges them.
+    task automatic test_input_phase(input bit scan);
+      ports.scan_en = scan;
+      ports.test_mode = !scan;
+      apply();
+      core_wait(8);
+      reset_pulse(1'b1, 1'b0);
+      core_wait(CLEAR_CYCLES + TEST_IDLE_CYCLES);
+      ports.scan_en = 1'b0;
+      ports.test_mode = 1'b0;
+      apply();
+      core_wait(8);
+    endtask
+
+    // Registers and outputs are undefined from the first phase on, so the bench judges nothing else after it.
+    task automatic test_testmode();
+      power_on();
+      test_inputs_raised = 1'b1;
+      checking = 1'b0;
+      fabric_checking = 1'b0;
+      test_input_phase(1'b0);
+      test_input_phase(1'b1);
+    endtask
+
     task automatic core_loop();
       forever begin
         @(posedge ports.core_clk);
@@ -3375,6 +3405,7 @@ package paddlefish_bench;
       fabric_cycle = 0;
       checking = 1'b0;
       fabric_checking = 1'b0;
+      test_inputs_raised = 1'b0;
       reset_events = 0;
       fault_percent = 0;
       delivered_total = 0;
@@ -3451,6 +3482,7 @@ package paddlefish_bench;
         "corereset": test_corereset();
         "bridgereset": test_bridgereset();
         "resetrandom": test_resetrandom();
+        "testmode": test_testmode();
         default: fail($sformatf("no test named %s", test_name));
       endcase
       finish_run();
@@ -3520,6 +3552,26 @@ module paddlefish_tb;
     scan_in = ports.scan_in;
     foreign_bus = ports.foreign_bus;
     foreign_ready = ports.foreign_ready;
+  end
+
+  // The clock gate checkers look a quarter of a core period after each rising edge of core_clk, once the test
+  // enable has been high for two fabric periods. At the 1 ns period the fabric clock's edges lie 0.6 to 0.9 ns
+  // after core_clk's, and the testmode run never stretches it, so no edge of either clock falls there. Every gate's
+  // last rising edge came after the test enable rose, so every gate whose clock is high must have passed it.
+  event gate_check;
+  realtime test_enable_rise = 0.0;
+
+  always @(posedge scan_en or posedge test_mode) begin
+    test_enable_rise = $realtime;
+  end
+
+  always @(posedge ports.core_clk) begin
+    if ((scan_en | test_mode) === 1'b1 && $realtime - test_enable_rise >= 2.0 * ports.fabric_period) begin
+      #(0.25 * ports.core_period);
+      if ((scan_en | test_mode) === 1'b1) begin
+        -> gate_check;
+      end
+    end
   end
 
   // HREADY is this slave's own HREADYOUT but while the bench stands in for another slave's data phase
