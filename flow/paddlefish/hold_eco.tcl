@@ -16,6 +16,11 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
+
+# flat timing on sign-off's extraction read the chip's ingress paths up to 11.8 ps tighter on hold at FF than this view
+# (in3_valid, run 022), from the flat reference register and the two extractions: the ECO alone holds them 12 ps inside
+# their budget, which touches only the few ingress bits that come near it
+set_input_delay {*}$core -min -12 [get_ports {in?_valid in?_first in?_data*}]
 # sign-off's own extraction read the top's hold up to 3.6 ps shorter than this one, on the top's own registers, on
 # layouts that the ECO had left at +1.6 and +3.4 ps (run 021): the ECO aims 6 ps inside the flow's view, whose chip ports
 # already hold the flat margins
