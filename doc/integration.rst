@@ -88,18 +88,18 @@ and memory clock pin of both levels, as Clock plan in :doc:`spec` describes.
 Measured on the flat design, with every partition's extracted parasitics:
 
 =================================  ========  ===================  ===================
-Figure                             Limit     SS (run 019)         FF (run 019)
+Figure                             Limit     SS (run 022)         FF (run 022)
 =================================  ========  ===================  ===================
-insertion, pin to any flop or      600 ps    579.0 ps             344.7 ps
+insertion, pin to any flop or      600 ps    576.0 ps             341.1 ps
 memory clock pin
-arrival at the flops                         505.9 to 579.0 ps    297.2 to 344.7 ps
-arrival at the memory clock pins             490.6 to 543.3 ps    286.9 to 312.4 ps
-skew across both levels            100 ps    88.4 ps              57.7 ps
+arrival at the flops                         511.4 to 576.0 ps    288.2 to 341.1 ps
+arrival at the memory clock pins             478.2 to 528.3 ps    277.9 to 323.5 ps
+skew across both levels            100 ps    97.8 ps              63.2 ps
 =================================  ========  ===================  ===================
 
 The figures count every flop and all 33 memory clock pins of both levels
 (45,850 flops), from the flat design's late arrivals with the 5% derate. The
-block keeps 21.0 ps of insertion and 11.6 ps of skew at SS; the clock plan in
+block keeps 24.0 ps of insertion and 2.2 ps of skew at SS; the clock plan in
 :doc:`spec` gives the figures behind these margins. They rest in part on the
 memories' typical-only timing views and are estimates.
 
@@ -312,8 +312,7 @@ length of a load: 7,025 cycles, 70.25 us. ``test_mode`` and ``scan_en`` must be
 Capture is not a constrained mode. A capture at the shift frequency with
 ``test_mode`` high clocks every register through open clock gates, on the
 functional data paths and the tree as built, whose hold is timed in the
-functional mode (the flat design leaves one chip input path, out3_ready,
-9.7 ps short of hold at FF, run 019). At-speed
+functional mode (the flat design meets hold at FF by 2.3 ps, run 022). At-speed
 capture has not been analysed. Paths between the two
 clock domains pass only through synchronizers and have no hold analysis in
 any mode, so a pattern should capture the two domains in separate cycles, or

@@ -904,50 +904,55 @@ micron of trunk came 0.053 ps earlier at SS and 0.039 ps at FF (run 021), which
 the aim takes off. The aim is -40 ps on the corrected estimate. The top's root
 waits only while a bare trunk comes later than that aim.
 
-Routed, flat, with late derated arrivals (run 021, the top on the flow's
-extraction, the partitions on sign-off's), each group's mean against the flat
-mean of all 45,850 registers:
+Routed and extracted by the sign-off command, flat (run 022, ``make
+clock-offsets``), each group's mean clock arrival, midway between early and
+late, against the flat mean of all 45,850 registers:
 
 =======================  ============  ============
 Group                    SS            FF
 =======================  ============  ============
-top ingress registers    -10.2 ps      -0.3 ps
-top egress registers     -2.3 ps       +2.5 ps
-top other registers      +5.3 ps       +8.4 ps
-lanes 0 to 3             -10.3 to      -3.9 to
-                         +10.3 ps      +9.6 ps
-route                    -5.6 ps       -13.7 ps
+top ingress registers    -2.6 ps       +4.7 ps
+top egress registers     +6.0 ps       +8.4 ps
+top other registers      +15.7 ps      +15.5 ps
+lanes 0 to 3             -8.1 to       -6.1 to
+                         +9.7 ps       +8.8 ps
+route                    -11.1 ps      -17.4 ps
 =======================  ============  ============
 
-The top's egress registers move 4.8 ps from SS to FF against the flat mean,
+The top's egress registers move 2.4 ps from SS to FF against the flat mean,
 where they moved 24.8 ps before (run 019). Two routings of the same tree
 placed the top's registers up to 11 ps apart (the tree's first net, about 200
-um long, came out 27.5 fF in one and 31.0 fF in the other), so each layout is
-judged on its own flat offsets.
+um long, came out 27.5 fF in one and 31.0 fF in the other), and sign-off's
+extraction puts the top's registers about 7 ps later than the flow's, so each
+layout is judged on its own flat offsets.
 
 Limits and margins, over every flop and SRAM clock pin of both levels, from
-the same flat run:
+the flat arrival tables of run 022:
 
 ====================  =========  ================  ================
 Figure                Limit      SS                FF
 ====================  =========  ================  ================
-insertion, port to    600 ps     568.7 ps          330.4 ps
-any sink                         (margin 31.3)     (margin 269.6)
-skew across both      100 ps     89.8 ps           52.2 ps
-levels                           (margin 10.2)     (margin 47.8)
+insertion, port to    600 ps     576.0 ps          341.1 ps
+any sink                         (margin 24.0)     (margin 258.9)
+skew across both      100 ps     97.8 ps           63.2 ps
+levels                           (margin 2.2)      (margin 36.8)
 ====================  =========  ================  ================
 
-At SS the skew runs from the route's level-2 child SRAM tap (478.9 ps) to lane
-3's latest registers (568.7 ps); at FF from the route's VRF table tap to lane
-3. One trunk delay buffer more or less moves a partition by 13 to 22 ps, more
-than the skew margin at SS, which is why the count is the one nearest the aim.
+At SS the skew runs from the route's level-2 child SRAM tap (478.2 ps) to lane
+3's latest registers (576.0 ps); at FF from the route's VRF table tap (277.9
+ps) to the top's control decode (341.1 ps). One trunk delay buffer more or
+less moves a partition by 13 to 22 ps, more than the skew margin at SS, which is
+why the count is the one nearest the aim.
 
 The port budgets count from the register at the mean arrival of all
 registers. Flat, that register is a partition's and shares only the clock root
 with the top's egress flops; for the top alone it is one of the top's own. With
 the trees gaining alike, the ``out_ready`` paths read 8.7 ps tighter on hold at
 FF flat than alone and 3.7 ps looser on setup at SS, so the flow closes their
-hold 9 ps inside the budget and their setup at the budget.
+hold 9 ps inside the budget and their setup at the budget. Flat on sign-off's
+extraction read the chip's ingress paths up to 11.8 ps tighter on hold at FF
+than the flow's view (``in3_valid``, run 022), so the routed hold ECO holds
+them 12 ps inside their budget.
 
 Hold buffers must stay under 10% of cell area. The top repairs hold once its
 tree is built and, after routing, by an ECO on the extracted layout, aimed 6 ps
