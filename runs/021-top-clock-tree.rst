@@ -19,20 +19,18 @@ arrival at SS over that at FF; ``FF-SS`` is the range, over the five
 partitions, of each partition's offset against the top's mean at FF less that
 at SS (0 is a tree that gains as the partitions' do).
 
-==============================  ======  ======  =========  ===========  ============
-Tree cells, most wire between   Levels  Cells   Top mean   Ratio        FF-SS
+==============================  ======  ======  ===========  ======  ==================
+Tree cells, most wire between   Levels  Cells   Top mean     Ratio   FF-SS
                                                 SS / FF
-==============================  ======  ======  =========  ===========  ============
-LVT x12f to x24, none (1.0)     13      392     500 / 321  1.56         -43 to -22
-RVT x4f to x16f, 40 um          30      653     1031 / 559 1.84         (insertion
-                                                                        1,030 ps)
-RVT x4f to x16f, 100 um         14      473     587 / 331  1.77         +6 to +25
-RVT x12f to x24, none           11      376     521 / 313  1.66         -20 to +5
-RVT x12f to x24, 100 um         12      405     515 / 305  1.69         -11 to +9
-RVT x12f to x24, 80 um          17      439     627 / 373  1.68         (insertion
-                                                                        630 ps)
-RVT x6f to x24, 100 um          11      409     513 / 303  1.70         -11 to +10
-==============================  ======  ======  =========  ===========  ============
+==============================  ======  ======  ===========  ======  ==================
+LVT x12f to x24, none (1.0)     13      392     500 / 321    1.56    -43 to -22
+RVT x4f to x16f, 40 um          30      653     1031 / 559   1.84    insertion 1,030 ps
+RVT x4f to x16f, 100 um         14      473     587 / 331    1.77    +6 to +25
+RVT x12f to x24, none           11      376     521 / 313    1.66    -20 to +5
+RVT x12f to x24, 100 um         12      405     515 / 305    1.69    -11 to +9
+RVT x12f to x24, 80 um          17      439     627 / 373    1.68    insertion 630 ps
+RVT x6f to x24, 100 um          11      409     513 / 303    1.70    -11 to +10
+==============================  ======  ======  ===========  ======  ==================
 
 The last, the partitions' own cell sizes with at most 100 um of wire between
 two cells, keeps the insertion of the tree it replaces and is the one built.
@@ -48,21 +46,21 @@ the top's netlist and parasitics from the flow's extraction, the partitions on
 sign-off's). Offsets are late derated arrivals, each group's mean against the
 flat mean of 45,850 registers.
 
-===========================  ==========  ==========  ==========  ==========
-Layout                       A           B           C           E (final)
-===========================  ==========  ==========  ==========  ==========
-trunk aim                    -25, none   -40, trunk  as B        as B, count
-                                         length                  nearest aim
-flow margins on out_ready    +20 / -12   +20 / -12   0 / -9      0 / -9
-routed hold ECO aim          0 ps        0 ps        0 ps        6 ps
-flat setup at SS             +13.3       +22.4       +9.9        +7.2
-flat hold at FF              +0.4        +0.2        +1.4        +1.4
-worst boundary hold at FF    22.7        10.0        17.1        17.1
-top egress offset SS / FF    -1.6 / 0.0  +4.8 / +6.0 -2.3 / +2.5 -2.3 / +2.5
-insertion at SS              580.3       565.5       568.7       568.7
-skew SS / FF, flops and      97.5 /      89.5 /      89.8 /      89.8 /
-SRAMs                        31.9        51.6        52.2        52.2
-===========================  ==========  ==========  ==========  ==========
+===========================  ===========  ===========  ===========  ===========
+Layout                       A            B            C            E (final)
+===========================  ===========  ===========  ===========  ===========
+trunk aim                    -25, none    -40, trunk   as B         as B, count
+                                          length                    nearest aim
+flow margins on out_ready    +20 / -12    +20 / -12    0 / -9       0 / -9
+routed hold ECO aim          0 ps         0 ps         0 ps         6 ps
+flat setup at SS             +13.3        +22.4        +9.9         +7.2
+flat hold at FF              +0.4         +0.2         +1.4         +1.4
+worst boundary hold at FF    22.7         10.0         17.1         17.1
+top egress offset SS / FF    -1.6 / 0.0   +4.8 / +6.0  -2.3 / +2.5  -2.3 / +2.5
+insertion at SS              580.3        565.5        568.7        568.7
+skew SS / FF, flops and      97.5 /       89.5 /       89.8 /       89.8 /
+SRAMs                        31.9         51.6         52.2         52.2
+===========================  ===========  ===========  ===========  ===========
 
 Layout A put lanes 0 and 3 early and the route late at SS: the flow's
 placement estimate times the trunks' wires at M5's figures while the router

@@ -15,19 +15,19 @@ lane,timed_endpoints,37788
 lane,wire_length_um,252412
 paddlefish,bench_latency_cycles,40
 paddlefish,bench_packet_rate_gpps,1
-paddlefish,cell_area_um2,5011.92
+paddlefish,cell_area_um2,4872.23
 paddlefish,core_area_um2,138322
 paddlefish,die_area_um2,140229
 paddlefish,excepted_endpoints,368
 paddlefish,exceptions,16
-paddlefish,hold_slack_ns,0.001256
+paddlefish,hold_slack_ns,0.002342
 paddlefish,max_delays_ns,1
 paddlefish,period_ns,1
-paddlefish,power_mw,7.58303
-paddlefish,setup_slack_ns,0.017827
+paddlefish,power_mw,7.07204
+paddlefish,setup_slack_ns,0.007214
 paddlefish,synth_cells,17734
 paddlefish,timed_endpoints,34460
-paddlefish,wire_length_um,392749
+paddlefish,wire_length_um,394675
 route,bench_latency_cycles,40
 route,bench_packet_rate_gpps,1
 route,cell_area_um2,2262.79
