@@ -298,8 +298,8 @@ Chain       Clock       Level              Flops   Inverts
 ==========  ==========  =================  ======  ========
 
 Lane ``i`` carries chains ``2i`` and ``2i+1``. The lengths are those of
-release 1.0 (run 019), 46,006 flops in all, which that run's shift simulation
-of the final netlists traced through every chain. A chain inverts when its length is odd,
+releases 1.0 and 1.1 (runs 019 and 023), 46,006 flops in all, which each
+run's shift simulation of the final netlists traced through every chain. A chain inverts when its length is odd,
 because every stage shifts through the flop's inverted output. A partition's
 chains pass through the top with no flop of the top in them.
 

@@ -54,3 +54,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 020,2026-12-24,all,mutant proofs,,,,,,,"9 survivors proved under the top's rules, functional mode, RTL: memory miters by k-induction (route 7 8, lane 100, top 99), partition miters by abc pdr (lane 4, route 99 101, top 92), bridge miter by abc pdr (top 16)"
 021,2026-12-25,paddlefish,clock tree,7.2,0,1.4,,,4872,"top register tree of the partitions' RVT sizes, 100 um stages; trunk aim corrected for trunk length; flat on the flow's extraction: out_ready hold at FF +11.5 ps (was -9.7)"
 022,2026-12-25,paddlefish,sign-off,7.2,0,2.3,,0,4872,"SIGNOFF PASS, recorded; flat both modes PASS, hold at FF +2.3 ps; skew 97.8 ps at SS; hold buffers 7.12%"
+023,2026-12-25,lane,release,88.4,0,4.4,,0,5213,"SIGNOFF PASS under the release bars, lock check passing; fresh clone of 402a3e2 beside the locked limits, empty build; layout equal to release 1.0's"
+023,2026-12-25,route,release,44.8,0,3.3,,0,2263,"SIGNOFF PASS under the release bars, lock check passing; drop 0.456%"
+023,2026-12-25,paddlefish,release,7.2,0,2.3,,0,4872,"SIGNOFF PASS under the release bars, lock check passing; layout F of run 022; flat both modes PASS, FF hold +2.3 ps; every own check PASS"
