@@ -74,7 +74,16 @@ missed edge). With the checker and the run added to the bench list, the
 sign-off mutant check alone (``--only mutants``, which leaves the design check
 out) caught lane mutants 96 and 99 with ``testmode`` (run 022); no survivor of
 that kind remained at route or top. In the sign-off runs
-themselves, 96 and 99 stay survivors.
+themselves, 96 and 99 stay survivors (runs 022 and 023).
+
+No run of the sign-off bench, which sees only the ports, was found that could
+catch them. Mutant 96 holds the test enable of the lane's egress response-store
+entry 57 at 0, and mutant 99 the ``scan_en`` term of entry 36's. An entry is
+read only for a header whose response was written into it after the last
+reset, and the specification leaves the outputs undefined while either test
+input is high and asks for both resets before further use. So the entry's
+content before that write never reaches a port. This is reasoning on the RTL
+of ``lane_egress``, not a proof.
 
 Reset requirements
 ------------------
