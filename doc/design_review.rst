@@ -271,3 +271,65 @@ them, measured each in flat timing, and reported the faults below.
        top alone, so the flow holds 9 ps of hold margin and none on setup.
      - flat timing ``chip inputs`` at FF and SS; the out_ready window of
        ``make clock-offsets``
+
+Release 1.2's exception INNER_IPV6 (the specification's outer header checks
+and result sideband, and the interface's ports) was read by a reviewer who had
+no part in it, with the requirements, the RTL patch and the downstream RTL.
+The reviewer worked version 6 with every low nibble, version 6 behind
+INNER_BOUNDS, EXT_CHAIN, EXT_LENGTH, TRUNCATED and codes 2 to 4, version 6 on
+a session miss and on a session whose rules would match, the old versions as
+regression cases, the egress beat, the route request and the counter through
+the text and through small simulations of the patched parser, found each of
+those sound in the RTL, and reported the faults below, all in the text. The
+patched bench runs are those of ``eco/inner_ipv6_bench.patch`` on the patched
+RTL (``make eco-bench``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Status
+     - Fix
+     - Covered by
+   * - DR-24
+     - The INNER_IPV4 row read "bits 7:4 are not 4, or bits 3:0 are below 5,
+       and bits 7:4 are not 6", which can be grouped two ways: read as "A or
+       (B and C)", inner byte 0x65 meets both codes 8 and 12.
+     - fixed
+     - The row gives "bits 7:4 are neither 4 nor 6, or bits 7:4 are 4 and
+       bits 3:0 are below 5", and the INNER_IPV6 row stands beside it.
+     - ``exceptions``: every inner byte 0x00 to 0xff on a session whose
+       catch-all rule matches, each result from the model
+   * - DR-25
+     - Nothing at the ports or registers names the release: ID reads
+       0x5046_0100 in releases 1.0, 1.1 and 1.2, so software that must serve
+       more than one release cannot know whether an inner version of 6 gives
+       code 8 or code 12.
+     - open
+     - The specification and the interface say that ID does not name the
+       release and that such software treats codes 8 and 12 alike for an inner
+       version of 6. A new ID value would change the top's RTL, outside the
+       lane's ECO, and is not done.
+     - the specification's text only
+   * - DR-26
+     - Where code 12 ranks against codes 9 to 11 was only implied: the table
+       listed it after 11, and the package constant stood after
+       RULE_ACTION under the comment "highest priority first", while the RTL
+       gives 12 ahead of 9, 10 and 11 (version 6 on a session miss gives 12).
+     - fixed
+     - The INNER_IPV6 row follows the INNER_IPV4 row and says that it ranks
+       with code 8, below codes 1 to 7 and above 9 to 11; the RTL patch puts
+       the constant after INNER_IPV4 with a comment that says so.
+     - ``exceptions``: version 6 on 16 session misses, and on sessions that
+       give no rule, a rule of action 2 or 3 and a drop
+   * - DR-27
+     - "No field of an IPv6 header is read" holds for the result only: the
+       lane still reads inner bytes 9 and 12 to 19 into the rule compare,
+       and the result then masks them.
+     - fixed
+     - The specification says that no inner byte but byte 0 changes the
+       result for code 12 against code 8.
+     - ``exceptions``: version 6 on sessions whose rules would match the
+       bytes read as IPv4, with vrf, rule and next hop zero

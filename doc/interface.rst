@@ -47,7 +47,14 @@ that an output takes once the reset of its clock domain has reached it (see
 Resets); "held" marks an output without a reset, which keeps its last value and
 is unknown after power-up. ``out<i>_data`` and ``out<i>_result`` have a meaning
 only while ``out<i>_valid`` is high, and ``ahb_hrdata`` only in the last cycle
-of a read's data phase. ``in<i>_ready`` stays 0 after the core reset until the
+of a read's data phase. ``out<i>_result`` is the result word given under
+Result sideband in the specification. Its exception field takes codes 0 to 11,
+and from release 1.2 also code 12, INNER_IPV6, for an inner header of version 6
+where earlier releases give INNER_IPV4 (8): action 2, the fields of code 8, a
+route lookup of VRF 0 and address 0, and a step of ``EXCEPTIONS<i>``. ID
+reads the same in every release, so software that may meet an earlier release
+treats codes 8 and 12 alike for an inner version of 6.
+``in<i>_ready`` stays 0 after the core reset until the
 lane's table clear ends. In functional mode ``scan_en`` and ``test_mode`` are 0.
 
 Clocks

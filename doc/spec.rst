@@ -78,9 +78,10 @@ The window starts with an outer IPv4 header without options, a UDP header and a
 GTP-U header. The first check that fails gives the exception code. Codes 1 to 4
 are checked in the order of the table. Codes 5 to 7 come from the extension
 header walk below, by the step at which it stops, so that a fifth header of
-length 0 is EXT_CHAIN. Code 8 is checked on the inner header that the walk
-finds, and codes 9 to 11 on the session and rule lookups. Offsets are window
-byte numbers.
+length 0 is EXT_CHAIN. Codes 8 and 12 are checked on the inner header that the
+walk finds and exclude each other, so they take the same place in the order,
+below codes 1 to 7. Codes 9 to 11 come from the session and rule lookups.
+Offsets are window byte numbers.
 
 =====================  ======================================================
 Exception              Condition
@@ -97,12 +98,23 @@ EXT_CHAIN (6)          a fifth extension header, see below
 INNER_BOUNDS (7)       the inner header would start after byte 108, or its
                        20 bytes end beyond the outer total length
                        (bytes 2 and 3)
-INNER_IPV4 (8)         inner byte 0 bits 7:4 are not 4, or bits 3:0 are
-                       below 5
+INNER_IPV4 (8)         inner byte 0 bits 7:4 are neither 4 nor 6, or bits
+                       7:4 are 4 and bits 3:0 are below 5
+INNER_IPV6 (12)        inner byte 0 bits 7:4 are 6, whatever bits 3:0 hold;
+                       ranks with code 8, below codes 1 to 7 and above codes
+                       9 to 11
 SESSION_MISS (9)       no session way holds the TEID
 NO_RULE (10)           no rule of the session matches
 RULE_ACTION (11)       the selected rule's action is exception (2 or 3)
 =====================  ======================================================
+
+Code 12 is given from release 1.2 on. Releases 1.0 and 1.1 give INNER_IPV4 (8)
+for an inner version of 6 as for any other version but 4. Code 12 says only
+that the inner version is 6: the bounds check of INNER_BOUNDS stays at the 20
+bytes of an IPv4 header, and no inner byte but byte 0 changes the result for
+code 12 against code 8. Codes 13 to 15 are not given. The ID register does not
+name the release, so software that may meet releases before 1.2 treats codes 8
+and 12 alike for an inner version of 6.
 
 Extension header walk
 ~~~~~~~~~~~~~~~~~~~~~
@@ -274,6 +286,7 @@ exceptions 1 to 7           exception                                2
 INNER_IPV4 (8)              exception, qfi, qfi_valid, offset,       2
                             extensions, set, session_hit, way,
                             rule_count
+INNER_IPV6 (12)             as for 8                                 2
 SESSION_MISS (9)            as for 8                                 2
 NO_RULE (10)                as for 8                                 2
 a rule is selected          all; exception is 11 if its action is    rule's,
