@@ -76,15 +76,21 @@ ci-flow: global-place-lane
 	$(call check_floorplan,lane,$(call results,lane)/3_3_place_gp.def) | tee build/lane/ci_check_floorplan.txt
 	grep -q 'check-floorplan lane: PASS' build/lane/ci_check_floorplan.txt
 include ci.mk
+include eco.mk
+include tools/eco.mk
 
-# sign-off: every level rebuilt to GDS and judged by the command, then the hand-off views and the project's own checks;
-# a level's run starts as soon as its layout is finished, and each verdict stands in build/signoff/LEVEL.log
+# sign-off: every level of release 1.1 rebuilt to GDS and release 1.2's ECO made on it, each configuration judged by the
+# command, then the hand-off views of both and the project's own checks on both tops; a run starts as soon as its layout
+# is finished, and each verdict stands in build/signoff/NAME.log
+CONFIGURATIONS = $(LEVELS) lane_ipv6 paddlefish_ipv6
+
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
-signoff: $(addprefix signoff-,$(LEVELS))
+signoff: $(addprefix signoff-,$(CONFIGURATIONS))
 	status=0; \
-	for level in $(LEVELS); do grep '^SIGNOFF' build/signoff/$$level.log; grep -q '^SIGNOFF PASS' build/signoff/$$level.log || status=1; done; \
+	for name in $(CONFIGURATIONS); do grep '^SIGNOFF' build/signoff/$$name.log; grep -q '^SIGNOFF PASS' build/signoff/$$name.log || status=1; done; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-ipv6 || status=1; \
 	exit $$status
 
 $(addprefix signoff-,$(LEVELS)): signoff-%: finish-%

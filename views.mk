@@ -5,6 +5,11 @@ views_partitions = lane route
 views_corners = SS TT FF
 views_modes = func shift
 
+# each level's layout folder, flow results and sign-off run; release 1.2's views take the ECO's in their place
+$(foreach level,$(LEVELS),$(eval views_build_$(level) ?= build/$(level)))
+$(foreach level,$(LEVELS),$(eval views_results_$(level) ?= $$(call results,$(level))))
+$(foreach level,$(LEVELS),$(eval views_run_$(level) ?= build/signoff/$(level)))
+
 # kit views, with the partitions' own hand-off views under the top
 views_lefs = $(asap7_lef)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(asap7_lef)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach memory,$(memories),$(asap7_lef)/$(memory).lef) \
@@ -19,9 +24,9 @@ views_flop_libs_FF = $(call flop_libs,FF)
 views_flop_libs_TT = $(foreach vt,LVT RVT SLVT,$(asap7_lib)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
 
 # sign-off's extraction where it ran on this layout, else the flow's
-views_signoff = $(shell [ build/signoff/$(1)/parasitics/SS.spef -nt build/$(1)/final.def ] && echo yes)
-views_netlist_source = $(if $(call views_signoff,$(1)),build/signoff/$(1)/layout/final.v,$(call results,$(1))/6_final.v)
-views_spef_source = $(if $(call views_signoff,$(1)),build/signoff/$(1)/parasitics/$(2).spef,$(call results,$(1))/6_final.spef)
+views_signoff = $(shell [ $(views_run_$(1))/parasitics/SS.spef -nt $(views_build_$(1))/final.def ] && echo yes)
+views_netlist_source = $(if $(call views_signoff,$(1)),$(views_run_$(1))/layout/final.v,$(views_results_$(1))/6_final.v)
+views_spef_source = $(if $(call views_signoff,$(1)),$(views_run_$(1))/parasitics/$(2).spef,$(views_results_$(1))/6_final.spef)
 views_spef_note = $(if $(call views_signoff,$(1)),sign-off's extraction at $(2),the flow's extraction$(if $(filter TT,$(2)),, used for both corners))
 views_sdc_func = constraints/mode_func.sdc constraints/$(1).sdc
 views_sdc_shift = constraints/mode_shift.sdc constraints/$(1)_shift.sdc
@@ -37,11 +42,11 @@ $(foreach level,$(LEVELS),$(eval $(views_dir)/$(level)/$(level).v: $(call views_
 $(foreach level,$(LEVELS),$(foreach corner,SS FF,$(eval $(views_dir)/$(level)/$(level)_$(corner).spef: \
 	$(call views_spef_source,$(level),$(corner)) ; mkdir -p $$(@D) && cp $$< $$@)))
 
-$(foreach partition,$(views_partitions),$(eval $(views_dir)/$(partition)/$(partition).gds: build/$(partition)/final.gds ; \
+$(foreach partition,$(views_partitions),$(eval $(views_dir)/$(partition)/$(partition).gds: $(views_build_$(partition))/final.gds ; \
 	mkdir -p $$(@D) && cp $$< $$@))
 
 # the top's GDS carries the partitions, which the flow merged in; the memories have no GDS in the kit
-$(views_dir)/paddlefish/paddlefish.gds: build/paddlefish/final.gds $(foreach block,$(views_partitions),$(views_dir)/$(block)/$(block).gds)
+$(views_dir)/paddlefish/paddlefish.gds: $(views_build_paddlefish)/final.gds $(foreach block,$(views_partitions),$(views_dir)/$(block)/$(block).gds)
 	mkdir -p $(@D) $(views_dev)/paddlefish
 	python3 scripts/views/check_gds.py --top paddlefish --gds $< $(addprefix --memory ,$(memories)) \
 	  $(foreach block,$(views_partitions),--partition $(block)=$(views_dir)/$(block)/$(block).gds) \
@@ -75,9 +80,9 @@ views_files = $(1).gds $(1).lef $(foreach corner,$(views_corners),$(1)_$(corner)
 define views_manifest
 $(views_dir)/$(1)/manifest.txt: $(addprefix $(views_dir)/$(1)/,$(call views_files,$(1))) scripts/views/manifest.py
 	python3 scripts/views/manifest.py --level $(1) --dir $(views_dir)/$(1) --out $$@ \
-	  "$(1).gds=build/$(1)/final.gds$(if $(filter paddlefish,$(1)), with $(subst $(space), and ,$(views_partitions)) merged in by the flow and checked by scripts/views/check_gds.py)" \
-	  "$(1).lef=abstract of $(call results,$(1))/6_final.odb by scripts/views/write_model.tcl" \
-	  $(foreach corner,$(views_corners),"$(1)_$(corner).lib=timing model of $(call results,$(1))/6_final.odb in functional mode, \
+	  "$(1).gds=$(views_build_$(1))/final.gds$(if $(filter paddlefish,$(1)), with $(subst $(space), and ,$(views_partitions)) merged in by the flow and checked by scripts/views/check_gds.py)" \
+	  "$(1).lef=abstract of $(views_results_$(1))/6_final.odb by scripts/views/write_model.tcl" \
+	  $(foreach corner,$(views_corners),"$(1)_$(corner).lib=timing model of $(views_results_$(1))/6_final.odb in functional mode, \
 	    with $(call views_spef_source,$(1),$(corner)) ($(call views_spef_note,$(1),$(corner))) and $(1)_func.sdc without its driving cells") \
 	  "$(1).v=$(call views_netlist_source,$(1))" \
 	  $(foreach corner,SS FF,"$(1)_$(corner).spef=$(call views_spef_source,$(1),$(corner)) ($(call views_spef_note,$(1),$(corner)))") \
