@@ -99,6 +99,10 @@ eco_views = views_dir=build/views_ipv6 views_dev=build/views-dev_ipv6 views_buil
 views-ipv6:
 	$(MAKE) --no-print-directory views ECO_VIEWS_NESTED=1 $(eco_views)
 
+# one level's views, or its check
+views-ipv6-% check-views-ipv6-%:
+	$(MAKE) --no-print-directory $(subst -ipv6,,$@) ECO_VIEWS_NESTED=1 $(eco_views)
+
 # the project's checks on the assembled top with the ECO lane: its netlist and sign-off's extraction in flat timing,
 # the patched RTL in the four-state runs, and the views above
 eco_bench_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/paddlefish_ipv6.json'))['bench']['files']))")
@@ -158,3 +162,13 @@ eco-bench-frozen-case: eco-sources
 	$(call four_state_sim,build/eco/frozen-case/files.f,paddlefish_tb) +test=exceptions > build/eco/frozen-case/exceptions.log 2>&1
 	! awk -f tests/eco/frozen_check.awk build/eco/frozen-case/exceptions.log
 	@echo "eco-bench-frozen-case: the check refused a run with no code-12 miss"
+
+# the ECO lane's cells, with the new cells and nets marked
+.PHONY: picture-lane-ipv6
+picture-lane-ipv6: build/lane_ipv6/final.def
+	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(call macro_lefs,lane)" DEF=build/lane_ipv6/final.def \
+	  HIGHLIGHT='eco_ipv6_*' PNG=$(realpath build)/lane_ipv6/eco_full.png PICTURE_WIDTH=$$(($(picture_width_lane) * 5 / 2)) \
+	  $(OPENROAD) -gui -exit -no_splash scripts/picture.tcl > build/lane_ipv6/picture.log 2>&1
+	magick build/lane_ipv6/eco_full.png -resize $(picture_width_lane)x -colors 16 PNG8:build/lane_ipv6/lane_ipv6.png
+	test $$(stat -c %s build/lane_ipv6/lane_ipv6.png) -lt 300000
+	ls -l build/lane_ipv6/lane_ipv6.png

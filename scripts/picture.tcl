@@ -19,6 +19,11 @@ if {![info exists ::env(SHOW_WIRES)]} {
   gui::set_display_controls "Layers/*" visible false
 }
 gui::set_display_controls "Instances/Physical/*" visible false
+# the cells and nets that an ECO added, marked
+if {[info exists ::env(HIGHLIGHT)]} {
+  select -type Inst -name $::env(HIGHLIGHT) -highlight 0
+  select -type Net -name $::env(HIGHLIGHT) -highlight 1
+}
 set die [[ord::get_db_block] getDieArea]
 set area [lmap corner [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $corner }]
 save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PNG)
