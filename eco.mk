@@ -78,7 +78,7 @@ abstract-lane-ipv6: build/lane_ipv6/views/lane.lef
 # merged anew, since the lane's outline, pins and abstract are unchanged
 eco_top_results = build/paddlefish_ipv6/results/asap7/paddlefish/base
 
-build/paddlefish_ipv6/final.gds: build/paddlefish/final.def build/lane_ipv6/final.def build/lane_ipv6/views/lane.lef | finish-paddlefish
+build/paddlefish_ipv6/final.gds: build/lane_ipv6/final.def build/lane_ipv6/views/lane.lef | finish-paddlefish
 	cmp build/lane/views/lane.lef build/lane_ipv6/views/lane.lef
 	mkdir -p $(eco_top_results) build/paddlefish_ipv6/logs/asap7/paddlefish/base
 	cp $(call results,paddlefish)/6_final.def $(eco_top_results)/6_final.def

@@ -251,6 +251,46 @@ also pass in the project's simulator from a random two-state start of the
 whole design (``make random-start-runs``, seed 11), where every register,
 memory and latch of ``paddlefish`` starts random before the first reset.
 
+Release 1.2's bench
+-------------------
+
+Release 1.2 gives code 12, INNER_IPV6, where earlier releases give code 8 for
+an inner version of 6. The frozen bench stays as it is; the test patch
+``eco/inner_ipv6_bench.patch``, which ``make eco-sources`` applies to a copy
+with the RTL patch, changes three things:
+
+- The model gives code 12 for an inner version nibble of 6, after codes 1 to 7
+  and before the test of code 8, with code 8's fields and egress beat.
+- The random runs, where they drew 0x65 or 0x44 for the inner byte 0, now draw
+  version 6 with a random low nibble half the time and a random byte
+  otherwise, with one draw as before, so every other packet of every run is
+  unchanged. Code-12 beats per run: ``workload`` 43, ``tables`` 23,
+  ``backtoback`` 42, ``routeslots`` 100, ``corereset`` 15, ``bridgereset``
+  15, ``resetrandom`` 142, ``latency`` none.
+- ``exceptions`` adds 107 directed code-12 headers after its own part: every
+  inner byte 0x00 to 0xff on a session whose catch-all rule matches, version 6
+  with each low nibble on lanes 1 to 3 so that every lane's ``EXCEPTIONS``
+  counter counts code 12, version 6 at every inner offset from 36 to 108,
+  on 16 session misses, and on sessions that give no rule, a rule of action 2
+  or 3, a drop, a precedence tie, the default route and the duplicate TEID.
+  Another 31 headers put version 6 behind TRUNCATED, codes 2 to 4, EXT_LENGTH,
+  EXT_CHAIN and INNER_BOUNDS, the last at each of the 17 offsets with the
+  outer length one byte short. The counters are read back after them, and the
+  cover check asks for every code from 1 to 12.
+
+In run 024 the patched bench passed all nine runs on the patched RTL under
+the sign-off command (``make eco-bench``, and the whole sign-off run of the
+lane's ECO configuration), with 100% of 581 lines and 224 branches covered
+and the same mutant survivors as the frozen lane. ``make eco-bench-frozen``
+runs ``exceptions`` and ``workload`` of the patched bench on the frozen RTL,
+with the patched package for the new constant, and passes only if each run
+fails on its code-12 beats alone: 111 of 111 errors in ``exceptions`` and 43
+of 43 in ``workload`` are a code 12 seen as 8, with every other field and the
+data equal. ``make eco-bench-frozen-case`` shows that check refusing a run of
+the patched RTL, which has no such miss. The patch adds 9.6% to the
+instructions of ``exceptions`` (18 to 20 us simulated) and 1.0% to the whole
+bench.
+
 Surviving mutants
 -----------------
 
