@@ -172,3 +172,23 @@ picture-lane-ipv6: build/lane_ipv6/final.def
 	magick build/lane_ipv6/eco_full.png -resize $(picture_width_lane)x -colors 16 PNG8:build/lane_ipv6/lane_ipv6.png
 	test $$(stat -c %s build/lane_ipv6/lane_ipv6.png) -lt 300000
 	ls -l build/lane_ipv6/lane_ipv6.png
+
+# the flow's DRC deck on the ECO's region of the start and final lane GDS, since the sign-off deck's drawn windows need
+# not cover it; the spacing rules of M4 to M7 that the technology LEF does not give the router, which every routed wire
+# can break, are reported and judge nothing
+eco_drc_not_judged = $(foreach layer,4 5 6 7,$(foreach rule,3 4 5,M$(layer).S.$(rule)))
+eco_drc_region = $(PYTHON_EXE) scripts/eco/drc_region.py --start build/lane/final.gds --def build/lane_ipv6/final.def \
+	--prefix eco_ipv6_ --top lane --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc --not-judged $(eco_drc_not_judged)
+
+.PHONY: eco-drc-region eco-drc-region-case
+eco-drc-region: build/lane_ipv6/final.def
+	$(eco_drc_region) --final build/lane_ipv6/final.gds --out build/lane_ipv6/drc_region | tee build/lane_ipv6/drc_region.txt
+	grep -q '^drc-region: PASS' build/lane_ipv6/drc_region.txt
+
+# the check must fail on the ECO GDS with an M3 sliver of 10 nm in the middle of the region
+eco-drc-region-case: build/lane_ipv6/final.def
+	mkdir -p build/eco/drc-case
+	$(PYTHON_EXE) tests/eco/plant_sliver.py build/lane_ipv6/final.gds lane 61.0 108.0 build/eco/drc-case/final.gds
+	$(eco_drc_region) --final build/eco/drc-case/final.gds --out build/eco/drc-case > build/eco/drc-case/drc_region.txt; \
+	  cat build/eco/drc-case/drc_region.txt; grep -q '^FAIL M3.W.1' build/eco/drc-case/drc_region.txt
+	@echo "eco-drc-region-case: the planted sliver was refused"
