@@ -91,6 +91,7 @@ signoff: $(addprefix signoff-,$(CONFIGURATIONS))
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-ipv6 || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 $(addprefix signoff-,$(LEVELS)): signoff-%: finish-%

@@ -192,3 +192,30 @@ eco-drc-region-case: build/lane_ipv6/final.def
 	$(eco_drc_region) --final build/eco/drc-case/final.gds --out build/eco/drc-case > build/eco/drc-case/drc_region.txt; \
 	  cat build/eco/drc-case/drc_region.txt; grep -q '^FAIL M3.W.1' build/eco/drc-case/drc_region.txt
 	@echo "eco-drc-region-case: the planted sliver was refused"
+
+# the ECO's own checks in make signoff: the patched bench against the frozen RTL and the deck on the ECO's region
+.PHONY: eco-checks
+eco-checks:
+	status=0; for check in eco-top-unchanged eco-top-unchanged-case eco-bench-frozen eco-bench-frozen-case eco-drc-region; do \
+	  $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+# the assembled top's own layout and netlist must be release 1.1's, byte for byte: this stands in for the frozen check,
+# which refuses a final layout equal to its start
+eco_top_unchanged = for view in def v; do \
+	  if cmp -s build/paddlefish/final.$$view $(1)/final.$$view; then echo "PASS $$view: equal to release 1.1's"; \
+	  else echo "FAIL $$view: differs from release 1.1's"; status=1; fi; done
+
+.PHONY: eco-top-unchanged eco-top-unchanged-case
+eco-top-unchanged: build/paddlefish_ipv6/final.gds
+	@status=0; $(call eco_top_unchanged,build/paddlefish_ipv6); \
+	  echo "eco-top-unchanged: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; exit $$status
+
+# the check must fail on a copy of the top whose first placed cell moved by one site
+eco-top-unchanged-case: build/paddlefish_ipv6/final.gds
+	mkdir -p build/eco/top-case
+	cp build/paddlefish_ipv6/final.v build/eco/top-case/final.v
+	awk '!moved && /^ *- .* \+ PLACED \( [0-9]+ [0-9]+ \)/ { $$(NF-4) += 54; moved = 1 } { print }' \
+	  build/paddlefish_ipv6/final.def > build/eco/top-case/final.def
+	@status=0; $(call eco_top_unchanged,build/eco/top-case) > build/eco/top-case/result.txt; cat build/eco/top-case/result.txt
+	grep -q '^FAIL def' build/eco/top-case/result.txt && grep -q '^PASS v' build/eco/top-case/result.txt
+	@echo "eco-top-unchanged-case: the moved cell was refused"
