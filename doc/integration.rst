@@ -376,6 +376,26 @@ empty cell in every GDS, and chip integration must replace the 33 memories with
 real macros of the same names and pins before DRC, LVS or fill. Figures that
 rest on the memories' typical-only timing are estimates.
 
+Release 1.2's views stand beside release 1.1's under ``build/views_ipv6/LEVEL/``,
+from the ECO lane's layout and sign-off run and the assembled top's GDS; ``make
+views`` writes both sets. Against release 1.1 (run 024):
+
+==========  ==============================================================
+Level       Views that differ
+==========  ==============================================================
+lane        GDS, netlist, SPEF at SS and FF, the timing models (the same
+            arcs; the minimum period at SS rose from 898.0 to 936.2 ps, the
+            ECO's path being the lane's slowest, and no other value of the
+            SS and FF models moved by more than 0.6 ps), and the SDC views,
+            whose port budgets now count from another register at the mean
+            arrival (``u_ingress.parse_beat0[36]``, 307.0 ps at SS); the LEF
+            is the same, byte for byte
+route       none
+paddlefish  GDS, which carries the ECO lane four times, and the timing
+            models, which contain the lane's; the SPEF differs only in its
+            date line, and the LEF, netlist and SDC views are the same
+==========  ==============================================================
+
 ``make check-views`` loads each level's views, and nothing else but the kit, into
 a fresh timer session for each mode at SS and at FF, the top with the
 partitions' models and abstracts. A level passes when its abstract and its
