@@ -88,9 +88,18 @@ CONFIGURATIONS = $(LEVELS) lane_ipv6 paddlefish_ipv6
 signoff: $(addprefix signoff-,$(CONFIGURATIONS))
 	status=0; \
 	for name in $(CONFIGURATIONS); do grep '^SIGNOFF' build/signoff/$$name.log; grep -q '^SIGNOFF PASS' build/signoff/$$name.log || status=1; done; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	exit $$status
+
+# the views of both releases, then the own checks on the two tops side by side, each into its log, then the ECO's checks
+.PHONY: signoff-checks
+signoff-checks:
+	status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory own-checks-ipv6 || status=1; \
+	$(MAKE) --no-print-directory own-checks > build/own_checks.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory own-checks-ipv6 > build/own_checks_ipv6.log 2>&1 & eco=$$!; \
+	wait $$release || status=1; wait $$eco || status=1; \
+	cat build/own_checks.log build/own_checks_ipv6.log; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
