@@ -227,6 +227,14 @@ clock net, and the lane's new extraction moved those arrivals by less than
 shift was not run again, since its netlist is release 1.1's. The views of
 release 1.2 and what changed in them are listed in the integration notes.
 
+Last, ``make signoff-checks``, the part of ``make signoff`` after the sign-off
+runs, ran on the working build with the make files of the commit that records
+this run: the views of both releases, the own checks on the two tops side by
+side (release 1.1's with every bad-input case refused, release 1.2's as
+above) and the ECO's checks (``eco-top-unchanged``, ``eco-bench-frozen``,
+their cases, and ``eco-drc-region``). It ended with exit 0 after 78 min, with
+a CI run on the same machine beside it.
+
 Open after this run: the release run of release 1.2; the frozen check and its
 goals on the assembled top (``tool:``); DR-25 (the ID register does not name
 the release); and the items carried from release 1.1 (the SS skew margin,
