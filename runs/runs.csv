@@ -59,3 +59,8 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 023,2026-12-25,paddlefish,release,7.2,0,2.3,,0,4872,"SIGNOFF PASS under the release bars, lock check passing; layout F of run 022; flat both modes PASS, FF hold +2.3 ps; every own check PASS"
 024,2026-12-25,lane_ipv6,eco,74.0,0,4.4,,0,5220,"SIGNOFF PASS; release 1.2's ECO on release 1.1's lane: 53 cells added, 0 moved, removed or resized, 187 nets routed again; equiv and rtl proved"
 024,2026-12-25,paddlefish_ipv6,eco,7.2,0,2.3,,0,4872,"SIGNOFF FAIL on frozen and goals alone, which stop on a top layout equal to its start (tool: pending rows); every own check PASS, flat FF hold +2.3 ps, SS skew 97.9 ps"
+025,2026-12-25,lane,release,88.4,0,4.4,,0,5213,"SIGNOFF PASS under the release bars, lock check passing; release 1.2's release run, fresh clone of 1658e71 beside the locked limits, empty build; layout equal to release 1.1's"
+025,2026-12-25,route,release,44.8,0,3.3,,0,2263,"SIGNOFF PASS under the release bars, lock check passing; layout equal to release 1.1's"
+025,2026-12-25,paddlefish,release,7.2,0,2.3,,0,4872,"SIGNOFF PASS under the release bars, lock check passing; release 1.1's top; every own check PASS"
+025,2026-12-25,lane_ipv6,release,74.0,0,4.4,,0,5220,"SIGNOFF PASS under the release bars, lock check passing; ECO equal to run 024's: 53 cells added, 0 moved, removed or resized, 187 nets routed again; equiv and rtl proved"
+025,2026-12-25,paddlefish_ipv6,release,7.2,0,2.3,,0,4872,"SIGNOFF FAIL under the release bars on frozen and goals alone (tool: pending rows, open items count as failures); every own check and ECO check PASS, flat FF hold +2.3 ps, SS skew 97.9 ps"
