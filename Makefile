@@ -78,6 +78,8 @@ ci-flow: global-place-lane
 include ci.mk
 include eco.mk
 include tools/eco.mk
+include balance.mk
+include tools/balance.mk
 
 # sign-off: every level of release 1.1 rebuilt to GDS and release 1.2's ECO made on it, each configuration judged by the
 # command, then the hand-off views of both and the project's own checks on both tops; a run starts as soon as its layout
