@@ -20,6 +20,15 @@ $(balance_measure)/moves_FF.csv: flow/balance/measure.tcl $(balance_start_run)/p
 .PHONY: balance-measure
 balance-measure: $(balance_measure)/moves_FF.csv
 
+$(balance_dir)/measure_after/moves_FF.csv: flow/balance/measure.tcl build/signoff/paddlefish_balance/parasitics/FF.spef \
+	$(call flop_libs,SS) $(call flop_libs,FF)
+	mkdir -p $(@D)
+	status=0; sessions=""; \
+	$(foreach corner,SS FF,($(call balance_sessions,$(corner),build/signoff/paddlefish_balance/layout/final.v,build/signoff/paddlefish_balance/parasitics/$(corner).spef,$(@D)) \
+	  $(LAYPNR) -exit -no_init flow/balance/measure.tcl > $(@D)/measure_$(corner).log 2>&1) & sessions="$$sessions $$!";) \
+	for session in $$sessions; do wait $$session || status=1; done; \
+	grep -hE '^(FAIL|trim-measure)' $(@D)/measure_SS.log $(@D)/measure_FF.log; exit $$status
+
 # the trim on a copy of the routed start, then the hold ECO, then the fill
 $(balance_results)/trim_1_route.odb: flow/balance/apply.tcl $(balance_dir)/plan/plan.tcl | finish-paddlefish
 	mkdir -p $(balance_results) $(balance_logs)
