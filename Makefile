@@ -81,10 +81,11 @@ include tools/eco.mk
 include balance.mk
 include tools/balance.mk
 
-# sign-off: every level of release 1.1 rebuilt to GDS and release 1.2's ECO made on it, each configuration judged by the
-# command, then the hand-off views of both and the project's own checks on both tops; a run starts as soon as its layout
-# is finished, and each verdict stands in build/signoff/NAME.log
-CONFIGURATIONS = $(LEVELS) lane_ipv6 paddlefish_ipv6
+# sign-off of release 1.3: the ECO lane, the route and the trimmed top, each judged by the command as soon as its layout
+# is finished, with release 1.1's levels and release 1.2's top built as the layouts they start from; then the views and
+# the project's own checks of the trimmed top, the offsets that the trim reached and the ECO lane's checks; each verdict
+# stands in build/signoff/NAME.log
+CONFIGURATIONS = lane_ipv6 route paddlefish_balance
 
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
 signoff: $(addprefix signoff-,$(CONFIGURATIONS))
@@ -93,11 +94,30 @@ signoff: $(addprefix signoff-,$(CONFIGURATIONS))
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	exit $$status
 
-# the views of both releases, then the own checks on the two tops side by side, each into its log, then the ECO's checks
 .PHONY: signoff-checks
 signoff-checks:
 	status=0; \
-	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory views-balance || status=1; \
+	$(MAKE) --no-print-directory own-checks-balance > build/own_checks_balance.log 2>&1 || status=1; \
+	cat build/own_checks_balance.log; \
+	$(MAKE) --no-print-directory balance-offsets || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+# releases 1.1 and 1.2, each level judged again with both releases' views and own checks, under a target of their own
+EARLIER_CONFIGURATIONS = $(LEVELS) lane_ipv6 paddlefish_ipv6
+
+.PHONY: signoff-earlier signoff-earlier-checks
+signoff-earlier: $(addprefix signoff-,$(EARLIER_CONFIGURATIONS))
+	status=0; \
+	for name in $(EARLIER_CONFIGURATIONS); do grep '^SIGNOFF' build/signoff/$$name.log; grep -q '^SIGNOFF PASS' build/signoff/$$name.log || status=1; done; \
+	$(MAKE) --no-print-directory signoff-earlier-checks || status=1; \
+	exit $$status
+
+# the views of both releases, then the own checks on the two tops side by side, each into its log, then the ECO's checks
+signoff-earlier-checks:
+	status=0; \
+	$(MAKE) --no-print-directory views views-ipv6 ECO_VIEWS_NESTED=1 || status=1; \
 	$(MAKE) --no-print-directory own-checks > build/own_checks.log 2>&1 & release=$$!; \
 	$(MAKE) --no-print-directory own-checks-ipv6 > build/own_checks_ipv6.log 2>&1 & eco=$$!; \
 	wait $$release || status=1; wait $$eco || status=1; \

@@ -20,10 +20,8 @@ balance_final_top = FINAL_NETLIST_paddlefish=build/signoff/paddlefish_balance/la
 	$(foreach corner,SS FF,FINAL_SPEF_paddlefish_$(corner)=build/signoff/paddlefish_balance/parasitics/$(corner).spef)
 
 # the register groups' flat offsets before the trim, on sign-off's extraction
-# the partitions' sign-off runs, whose extraction the flat figures read, where none has run
+# the partitions' sign-off runs, whose extraction the flat figures read; make finish-paddlefish-balance runs them first
 balance_partition_runs = build/signoff/lane_ipv6/parasitics/FF.spef build/signoff/route/parasitics/FF.spef
-$(balance_partition_runs): build/signoff/%/parasitics/FF.spef:
-	$(MAKE) --no-print-directory signoff-$*
 
 $(balance_dir)/before/offsets_FF.csv: $(balance_start_run)/parasitics/FF.spef $(balance_partition_runs)
 	$(MAKE) --no-print-directory clock-offsets own_dir=build/ownchecks_ipv6 OFFSETS_DIR=$(balance_dir)/before \
@@ -36,11 +34,16 @@ balance_sessions = CORNER=$(1) TOP=paddlefish PARTITIONS="lane route" CLOCK=core
 	LIBS="$(call cell_libs,$(1)) $(call flop_libs,$(1)) $(memory_libs)" SPEF_TOP=$(3) \
 	SPEF_lane=build/signoff/lane_ipv6/parasitics/$(1).spef SPEF_route=$(FINAL_SPEF_route_$(1)) OUT=$(4)
 
-# the plan from the offsets and the measurements
+# the plan from the offsets and the measurements; a plan equal to the last leaves the layout's stages standing
 $(balance_dir)/plan/plan.tcl: scripts/balance/plan.py $(balance_dir)/before/offsets_FF.csv $(balance_measure)/moves_FF.csv
-	mkdir -p $(@D)
-	python3 scripts/balance/plan.py --offsets $(balance_dir)/before --measure $(balance_measure) --out $(@D) \
-	  > $(@D)/plan.log 2>&1; status=$$?; tail -25 $(@D)/plan.log; exit $$status
+	mkdir -p $(@D)/fresh
+	python3 scripts/balance/plan.py --offsets $(balance_dir)/before --measure $(balance_measure) --out $(@D)/fresh \
+	  > $(@D)/fresh/plan.log 2>&1; status=$$?; tail -25 $(@D)/fresh/plan.log; test $$status -eq 0 || exit $$status
+	for file in plan.log plan.txt plan.json plan.tcl; do cmp -s $(@D)/fresh/$$file $(@D)/$$file || cp $(@D)/fresh/$$file $(@D)/$$file; done
+
+# the same measurements on the trimmed layout's sign-off extraction, and each trunk's stages before and after
+$(balance_dir)/stages.txt: scripts/balance/stages.py $(balance_measure)/moves_FF.csv $(balance_dir)/measure_after/moves_FF.csv
+	python3 scripts/balance/stages.py --before $(balance_measure) --after $(balance_dir)/measure_after | tee $@
 
 .PHONY: balance-plan
 balance-plan: $(balance_dir)/plan/plan.tcl
@@ -52,7 +55,8 @@ build/paddlefish_balance/final.def: $(balance_results)/6_final.def
 	  --touched $(balance_results)/trim_nets_all.txt --out $(balance_build)/rerouted.txt | tee $(balance_build)/rerouted_summary.txt
 
 .PHONY: finish-paddlefish-balance
-finish-paddlefish-balance: build/paddlefish_balance/final.def
+finish-paddlefish-balance: signoff-lane_ipv6 signoff-route
+	$(MAKE) --no-print-directory build/paddlefish_balance/final.def
 
 # the patched top's synthesis is release 1.2's: the trim changes no logic
 build/paddlefish_balance/synth.v: build/paddlefish_ipv6/synth.v
@@ -96,3 +100,13 @@ balance_own = $(eco_own) own_dir=build/ownchecks_balance testmode_dir=$(realpath
 .PHONY: own-checks-balance
 own-checks-balance: eco-sources
 	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(eco_own_checks)" ECO_VIEWS_NESTED=1 $(balance_views) $(balance_own)
+
+# the trimmed top with its trunks and their added delay buffers marked
+.PHONY: picture-balance
+picture-balance: build/paddlefish_balance/final.def
+	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(call macro_lefs,paddlefish)" DEF=$< HIGHLIGHT="*_trunk_*" \
+	  PNG=$(realpath build)/paddlefish_balance/final_full.png PICTURE_WIDTH=$$(($(picture_width_paddlefish) * 5 / 2)) \
+	  $(OPENROAD) -gui -exit -no_splash scripts/picture.tcl > $(balance_build)/picture.log 2>&1
+	magick $(balance_build)/final_full.png -resize $(picture_width_paddlefish)x -colors 16 PNG8:$(balance_build)/paddlefish_balance.png
+	test $$(stat -c %s $(balance_build)/paddlefish_balance.png) -lt 300000
+	ls -l $(balance_build)/paddlefish_balance.png

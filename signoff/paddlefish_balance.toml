@@ -109,12 +109,12 @@ reason = "release 1.2's top is signed off; release 1.3 changes only its clock di
 sources.VDD = [["M9", 9.080, 8.780], ["M9", 9.080, 14.000], ["M9", 9.080, 20.000], ["M9", 9.080, 94.400], ["M9", 9.080, 100.400], ["M9", 9.080, 106.400], ["M9", 9.080, 180.800], ["M9", 9.080, 186.800], ["M9", 9.080, 192.800], ["M9", 52.280, 51.200], ["M9", 52.280, 57.200], ["M9", 52.280, 63.200], ["M9", 52.280, 137.600], ["M9", 52.280, 143.600], ["M9", 52.280, 149.600], ["M9", 95.480, 8.780], ["M9", 95.480, 14.000], ["M9", 95.480, 20.000], ["M9", 95.480, 94.400], ["M9", 95.480, 100.400], ["M9", 95.480, 106.400], ["M9", 95.480, 180.800], ["M9", 95.480, 186.800], ["M9", 95.480, 192.800], ["M9", 138.680, 51.200], ["M9", 138.680, 57.200], ["M9", 138.680, 63.200], ["M9", 138.680, 137.600], ["M9", 138.680, 143.600], ["M9", 138.680, 149.600], ["M9", 181.880, 8.780], ["M9", 181.880, 14.000], ["M9", 181.880, 20.000], ["M9", 181.880, 94.400], ["M9", 181.880, 100.400], ["M9", 181.880, 106.400], ["M9", 181.880, 180.800], ["M9", 181.880, 186.800], ["M9", 181.880, 192.800], ["M9", 225.080, 51.200], ["M9", 225.080, 57.200], ["M9", 225.080, 63.200], ["M9", 225.080, 137.600], ["M9", 225.080, 143.600], ["M9", 225.080, 149.600], ["M9", 268.280, 8.780], ["M9", 268.280, 14.000], ["M9", 268.280, 20.000], ["M9", 268.280, 94.400], ["M9", 268.280, 100.400], ["M9", 268.280, 106.400], ["M9", 268.280, 180.800], ["M9", 268.280, 186.800], ["M9", 268.280, 192.800], ["M9", 311.480, 51.200], ["M9", 311.480, 57.200], ["M9", 311.480, 63.200], ["M9", 311.480, 137.600], ["M9", 311.480, 143.600], ["M9", 311.480, 149.600], ["M9", 354.680, 8.780], ["M9", 354.680, 14.000], ["M9", 354.680, 20.000], ["M9", 354.680, 94.400], ["M9", 354.680, 100.400], ["M9", 354.680, 106.400], ["M9", 354.680, 180.800], ["M9", 354.680, 186.800], ["M9", 354.680, 192.800], ["M9", 397.880, 51.200], ["M9", 397.880, 57.200], ["M9", 397.880, 63.200], ["M9", 397.880, 137.600], ["M9", 397.880, 143.600], ["M9", 397.880, 149.600], ["M9", 441.080, 8.780], ["M9", 441.080, 14.000], ["M9", 441.080, 20.000], ["M9", 441.080, 94.400], ["M9", 441.080, 100.400], ["M9", 441.080, 106.400], ["M9", 441.080, 180.800], ["M9", 441.080, 186.800], ["M9", 441.080, 192.800], ["M9", 484.280, 51.200], ["M9", 484.280, 57.200], ["M9", 484.280, 63.200], ["M9", 484.280, 137.600], ["M9", 484.280, 143.600], ["M9", 484.280, 149.600], ["M9", 527.480, 8.780], ["M9", 527.480, 14.000], ["M9", 527.480, 20.000], ["M9", 527.480, 94.400], ["M9", 527.480, 100.400], ["M9", 527.480, 106.400], ["M9", 527.480, 180.800], ["M9", 527.480, 186.800], ["M9", 527.480, 192.800], ["M9", 570.680, 51.200], ["M9", 570.680, 57.200], ["M9", 570.680, 63.200], ["M9", 570.680, 137.600], ["M9", 570.680, 143.600], ["M9", 570.680, 149.600], ["M9", 613.880, 8.780], ["M9", 613.880, 14.000], ["M9", 613.880, 20.000], ["M9", 613.880, 94.400], ["M9", 613.880, 100.400], ["M9", 613.880, 106.400], ["M9", 613.880, 180.800], ["M9", 613.880, 186.800], ["M9", 613.880, 192.800], ["M9", 657.080, 51.200], ["M9", 657.080, 57.200], ["M9", 657.080, 63.200], ["M9", 657.080, 137.600], ["M9", 657.080, 143.600], ["M9", 657.080, 149.600]]
 sources.VSS = [["M9", 6.480, 51.200], ["M9", 6.480, 57.200], ["M9", 6.480, 63.200], ["M9", 6.480, 137.600], ["M9", 6.480, 143.600], ["M9", 6.480, 149.600], ["M9", 49.680, 8.000], ["M9", 49.680, 14.000], ["M9", 49.680, 20.000], ["M9", 49.680, 94.400], ["M9", 49.680, 100.400], ["M9", 49.680, 106.400], ["M9", 49.680, 180.800], ["M9", 49.680, 186.800], ["M9", 49.680, 192.800], ["M9", 92.880, 51.200], ["M9", 92.880, 57.200], ["M9", 92.880, 63.200], ["M9", 92.880, 137.600], ["M9", 92.880, 143.600], ["M9", 92.880, 149.600], ["M9", 136.080, 8.000], ["M9", 136.080, 14.000], ["M9", 136.080, 20.000], ["M9", 136.080, 94.400], ["M9", 136.080, 100.400], ["M9", 136.080, 106.400], ["M9", 136.080, 180.800], ["M9", 136.080, 186.800], ["M9", 136.080, 192.800], ["M9", 179.280, 51.200], ["M9", 179.280, 57.200], ["M9", 179.280, 63.200], ["M9", 179.280, 137.600], ["M9", 179.280, 143.600], ["M9", 179.280, 149.600], ["M9", 222.480, 8.000], ["M9", 222.480, 14.000], ["M9", 222.480, 20.000], ["M9", 222.480, 94.400], ["M9", 222.480, 100.400], ["M9", 222.480, 106.400], ["M9", 222.480, 180.800], ["M9", 222.480, 186.800], ["M9", 222.480, 192.800], ["M9", 265.680, 51.200], ["M9", 265.680, 57.200], ["M9", 265.680, 63.200], ["M9", 265.680, 137.600], ["M9", 265.680, 143.600], ["M9", 265.680, 149.600], ["M9", 308.880, 8.000], ["M9", 308.880, 14.000], ["M9", 308.880, 20.000], ["M9", 308.880, 94.400], ["M9", 308.880, 100.400], ["M9", 308.880, 106.400], ["M9", 308.880, 180.800], ["M9", 308.880, 186.800], ["M9", 308.880, 192.800], ["M9", 352.080, 51.200], ["M9", 352.080, 57.200], ["M9", 352.080, 63.200], ["M9", 352.080, 137.600], ["M9", 352.080, 143.600], ["M9", 352.080, 149.600], ["M9", 395.280, 8.000], ["M9", 395.280, 14.000], ["M9", 395.280, 20.000], ["M9", 395.280, 94.400], ["M9", 395.280, 100.400], ["M9", 395.280, 106.400], ["M9", 395.280, 180.800], ["M9", 395.280, 186.800], ["M9", 395.280, 192.800], ["M9", 438.480, 51.200], ["M9", 438.480, 57.200], ["M9", 438.480, 63.200], ["M9", 438.480, 137.600], ["M9", 438.480, 143.600], ["M9", 438.480, 149.600], ["M9", 481.680, 8.000], ["M9", 481.680, 14.000], ["M9", 481.680, 20.000], ["M9", 481.680, 94.400], ["M9", 481.680, 100.400], ["M9", 481.680, 106.400], ["M9", 481.680, 180.800], ["M9", 481.680, 186.800], ["M9", 481.680, 192.800], ["M9", 524.880, 51.200], ["M9", 524.880, 57.200], ["M9", 524.880, 63.200], ["M9", 524.880, 137.600], ["M9", 524.880, 143.600], ["M9", 524.880, 149.600], ["M9", 568.080, 8.000], ["M9", 568.080, 14.000], ["M9", 568.080, 20.000], ["M9", 568.080, 94.400], ["M9", 568.080, 100.400], ["M9", 568.080, 106.400], ["M9", 568.080, 180.800], ["M9", 568.080, 186.800], ["M9", 568.080, 192.800], ["M9", 611.280, 51.200], ["M9", 611.280, 57.200], ["M9", 611.280, 63.200], ["M9", 611.280, 137.600], ["M9", 611.280, 143.600], ["M9", 611.280, 149.600], ["M9", 654.480, 8.000], ["M9", 654.480, 14.000], ["M9", 654.480, 20.000], ["M9", 654.480, 94.400], ["M9", 654.480, 100.400], ["M9", 654.480, 106.400], ["M9", 654.480, 180.800], ["M9", 654.480, 186.800], ["M9", 654.480, 192.800]]
 
-# the trim's plan (run 026): 6 delay buffers at the trunks' heads and 23 cells swapped to another threshold voltage in
-# place, then 22 delay cells of the hold ECO; the 51 nets of the added cells and 61 neighbours whose wires the router
+# the trim's plan (run 026): 7 delay buffers after the trunks' heads and 24 cells swapped to another threshold voltage
+# in place, then 8 delay cells of the hold ECO; the 27 nets of the added cells and 69 neighbours whose wires the router
 # moved near the new pins are routed again
 [[goal]]
 figure = "cells_added"
-max = 28
+max = 15
 
 [[goal]]
 figure = "cells_moved"
@@ -126,8 +126,8 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 23
+max = 24
 
 [[goal]]
 figure = "nets_rerouted"
-max = 112
+max = 96

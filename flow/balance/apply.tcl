@@ -32,7 +32,9 @@ foreach row $trim_swaps {
 }
 utl::info FLW 53 "[llength $trim_swaps] cells swapped to another threshold voltage in place"
 
-# a trunk's head: the first cell after the buffer that the trunks and the top's tree share, which the port drives
+# a trunk's head: the first cell after the buffer that the trunks and the top's tree share, which the port drives; the
+# delay buffers go in after the head, so that the shared buffer's net, which also feeds the top's tree, keeps its wires:
+# rerouting it put the top's registers 3 ps later against the partitions (the first trial of run 026)
 proc driver_inst {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -45,12 +47,12 @@ proc driver_inst {iterm} {
   }
   return ""
 }
-proc trunk_head {partition} {
+proc trunk_cells {partition} {
   set inst [$::block findInst $partition]
   if {$inst eq "NULL"} {
     utl::error FLW 54 "no partition $partition"
   }
-  set head ""
+  set chain {}
   set iterm [$inst findITerm core_clk]
   while 1 {
     set driver [driver_inst $iterm]
@@ -62,13 +64,13 @@ proc trunk_head {partition} {
       # the driver is fed by the port itself: the shared buffer
       break
     }
-    set head $driver
+    set chain [linsert $chain 0 $driver]
     set iterm $input
   }
-  if {$head eq ""} {
-    utl::error FLW 55 "$partition has no trunk"
+  if {[llength $chain] < 2} {
+    utl::error FLW 55 "$partition has no trunk of two cells or more"
   }
-  return $head
+  return $chain
 }
 
 # the release's fill comes out, to be put back after routing wherever no new cell took its sites
@@ -90,24 +92,24 @@ set added {}
 set serial [dict create]
 foreach row $trim_adds {
   lassign $row partition master
-  set head [trunk_head $partition]
+  lassign [trunk_cells $partition] head next
   set number [expr {[dict exists $serial $partition] ? [dict get $serial $partition] : 0}]
   dict set serial $partition [expr {$number + 1}]
   lassign [$head getLocation] x y
   set name ${partition}_trunk_trim_$number
-  set kept [$head isDoNotTouch]
-  set head_net [[$head findITerm A] getNet]
-  set net_kept [$head_net isDoNotTouch]
-  $head setDoNotTouch 0
-  $head_net setDoNotTouch 0
-  set buffer [insert_buffer -buffer_cell $master -load_pins [sta::find_pin [$head getName]/A] \
+  set kept [$next isDoNotTouch]
+  set next_net [[$next findITerm A] getNet]
+  set net_kept [$next_net isDoNotTouch]
+  $next setDoNotTouch 0
+  $next_net setDoNotTouch 0
+  set buffer [insert_buffer -buffer_cell $master -load_pins [sta::find_pin [$next getName]/A] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y + 2160}]]] -buffer_name $name -net_name $name]
   set inst [$block findInst [get_full_name $buffer]]
-  $head setDoNotTouch $kept
-  $head_net setDoNotTouch $net_kept
+  $next setDoNotTouch $kept
+  $next_net setDoNotTouch $net_kept
   $inst setDoNotTouch $kept
   lappend added $inst
-  puts $changes "add $name $master before [$head getName]"
+  puts $changes "add $name $master after [$head getName]"
 }
 
 set touched [dict create]

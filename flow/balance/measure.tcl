@@ -192,6 +192,22 @@ foreach instance $instances {
 report [expr {$shared ne "" && [dict size $trunks] == [llength $instances]}] trunks \
   "[dict size $trunks] trunks from $shared: [join [lmap {instance chain} $trunks { format "%s %d cells" $instance [llength $chain] }] {, }]"
 
+# each trunk's stages as built: every cell's input and output arrival, late, and the partition pin's
+set stage_table [open $out/stages_$corner.csv w]
+puts $stage_table "partition,position,cell,master,input_ps,output_ps"
+dict for {instance chain} $trunks {
+  set position 0
+  foreach name [concat [list $shared] $chain] {
+    set cell [get_cells $name]
+    puts $stage_table [format "%s,%d,%s,%s,%.3f,%.3f" $instance $position $name [get_property $cell ref_name] \
+      [get_property [input_pin $cell] arrival_max_rise] [get_property [get_pins $name/Y] arrival_max_rise]]
+    incr position
+  }
+  set pin [get_pins $instance/$clock_name]
+  puts $stage_table [format "%s,%d,%s,pin,%.3f," $instance $position [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
+close $stage_table
+
 # a cell's threshold-voltage variants: the same cell in each of the three libraries
 proc variants {master} {
   if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> stem vt]} {
