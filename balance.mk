@@ -110,3 +110,9 @@ picture-balance: build/paddlefish_balance/final.def
 	magick $(balance_build)/final_full.png -resize $(picture_width_paddlefish)x -colors 16 PNG8:$(balance_build)/paddlefish_balance.png
 	test $$(stat -c %s $(balance_build)/paddlefish_balance.png) -lt 300000
 	ls -l $(balance_build)/paddlefish_balance.png
+
+# each own check's bad input, on the trimmed top's files
+.PHONY: own-checks-balance-cases
+own-checks-balance-cases: eco-sources
+	$(MAKE) --no-print-directory own-checks-cases clock-offsets-case ECO_VIEWS_NESTED=1 $(balance_views) $(balance_own) \
+	  OFFSETS_DIR=$(balance_dir)/cases $(balance_levels) $(balance_final_top)
