@@ -54,3 +54,5 @@ $(balance_results)/6_final.def: $(balance_results)/5_route.odb
 	$(call orfs_balance) do-gds > $(balance_build)/gds.log 2>&1 || { tail -20 $(balance_build)/gds.log; exit 1; }
 	{ cat $(balance_results)/trim_nets.txt; sed -n 's/^route //p' $(balance_results)/trim_hold.txt; } | sort -u \
 	  > $(balance_results)/trim_nets_all.txt
+	$(call orfs_balance) run RUN_SCRIPT=$(CURDIR)/scripts/report_final.tcl RUN_LOG_NAME_STEM=final_timing > /dev/null
+	grep -E '^(slow|fast|typical|cell area)' $(balance_logs)/final_timing.log | tee $(balance_build)/final_timing.txt
