@@ -21,6 +21,7 @@ $(balance_measure)/moves_FF.csv: flow/balance/measure.tcl $(balance_start_run)/p
 balance-measure: $(balance_measure)/moves_FF.csv
 
 $(balance_dir)/measure_after/moves_FF.csv: flow/balance/measure.tcl build/signoff/paddlefish_balance/parasitics/FF.spef \
+	build/signoff/paddlefish_balance/layout/final.v \
 	$(call flop_libs,SS) $(call flop_libs,FF)
 	mkdir -p $(@D)
 	status=0; sessions=""; \
