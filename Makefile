@@ -101,6 +101,7 @@ signoff-checks:
 	$(MAKE) --no-print-directory own-checks-balance > build/own_checks_balance.log 2>&1 || status=1; \
 	cat build/own_checks_balance.log; \
 	$(MAKE) --no-print-directory balance-offsets || status=1; \
+	$(MAKE) --no-print-directory balance-targets balance-targets-case || status=1; \
 	$(MAKE) --no-print-directory own-checks-balance-cases > build/own_checks_balance_cases.log 2>&1 || status=1; \
 	tail -3 build/own_checks_balance_cases.log; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \

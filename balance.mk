@@ -116,3 +116,16 @@ picture-balance: build/paddlefish_balance/final.def
 own-checks-balance-cases: eco-sources
 	$(MAKE) --no-print-directory own-checks-cases clock-offsets-case ECO_VIEWS_NESTED=1 $(balance_views) $(balance_own) \
 	  OFFSETS_DIR=$(balance_dir)/cases $(balance_levels) $(balance_final_top)
+
+# release 1.3's own clock targets on the trimmed top: the offsets after the trim and the own checks' flat arrival tables
+balance_arrivals = $(foreach corner,SS FF,$(corner)=build/ownchecks_balance/flat/arrival_func_$(corner).csv)
+
+.PHONY: balance-targets balance-targets-case
+balance-targets:
+	python3 scripts/balance/targets.py --offsets $(balance_dir)/after $(balance_arrivals)
+
+# the trim's first trial, which put the top's other registers 10.0 and 10.7 ps after the flat mean, must be refused
+balance-targets-case:
+	python3 scripts/balance/targets.py --offsets tests/cases/trim_trial $(balance_arrivals) > $(balance_dir)/targets_case.txt; \
+	  cat $(balance_dir)/targets_case.txt; grep -q '^FAIL offset FF top other' $(balance_dir)/targets_case.txt && \
+	  grep -q '^trim-targets: FAIL' $(balance_dir)/targets_case.txt && echo "balance-targets-case: the first trial was refused"
