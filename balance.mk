@@ -124,7 +124,8 @@ balance_arrivals = $(foreach corner,SS FF,$(corner)=build/ownchecks_balance/flat
 balance-targets:
 	python3 scripts/balance/targets.py --offsets $(balance_dir)/after $(balance_arrivals)
 
-# the trim's first trial, which put the top's other registers 10.0 and 10.7 ps after the flat mean, must be refused
+# the trim's first trial, which put the top's other registers 10.0 and 10.7 ps after the flat mean, must be refused; its
+# tables in tests/cases/trim_trial are those that make balance-offsets (scripts/signoff/clock_offsets.tcl) wrote in run 026
 balance-targets-case:
 	python3 scripts/balance/targets.py --offsets tests/cases/trim_trial $(balance_arrivals) > $(balance_dir)/targets_case.txt; \
 	  cat $(balance_dir)/targets_case.txt; grep -q '^FAIL offset FF top other' $(balance_dir)/targets_case.txt && \
