@@ -225,12 +225,19 @@ them, measured each in flat timing, and reported the faults below.
        one routing, left the top 7.7 ps after the flat mean in the other, the
        arbiter, steering and control decode up to 23.5 ps after it at SS, and
        132 partition-output endpoints under 20 ps of hold at FF.
-     - open
-     - Each layout is judged by its own flat offsets, not by the aim. Not
-       done: a first net split into branches of 50 um or less, and the trunks
-       trimmed after routing from the extracted offsets.
+     - restated
+     - Release 1.3 trims the trunks and two cells of the top's tree on the
+       routed top from sign-off's extraction (run 026), and adds its buffers
+       after each trunk's head so that the shared first net keeps its wires: a
+       trial that routed that net again put the top 3.4 ps later against the
+       partitions than planned. The SS skew, 85.8 ps, is now the route's own
+       spread, 18.7 ps inside of which the top's registers lie, so a shift of
+       the top by 11 ps leaves it; the group offsets, with 2.5 ps to spare,
+       would not hold through such a shift, and each layout keeps being judged
+       by its own offsets. Not done: the first net split into short branches.
      - ``make clock-offsets`` and flat timing on every layout; run 021 gives
-       both trials and the final layout
+       both trials and the final layout, run 026 the trim's trial and
+       ``make balance-offsets`` on the trimmed top
    * - DR-20
      - One trunk delay buffer moves a partition's summed offset by 27 to
        32 ps, and the flow assumed 22 ps for the first: lane 3 went from 12.3
@@ -247,10 +254,24 @@ them, measured each in flat timing, and reported the faults below.
        stages 1.49 and 1.55, so one aim on the sum of the two offsets leaves
        partitions about 8 ps apart between the corners (lane 0 -20.5 / -12.4
        ps, route -13.7 / -21.1 ps in the trial).
-     - open
-     - Not done in release 1.1: RVT trunk cells on stages of 50 um or less,
-       or SS and FF aimed apart. The boundary hold stays met in flat timing.
-     - flat boundary reports at SS and FF; ``make clock-offsets``
+     - restated
+     - Run 026 measured the whole paths: from the shared buffer the top's
+       register tree gains 1.63, the partitions' trees 1.80 and 1.81, so a
+       partition matches the top at both corners only where its trunk gains
+       about 1.43 (lanes) or 1.38 (route), less than any cell stage (1.60 as
+       SLVT to 1.91 as RVT) and about what the wire-bound repeater stages gain
+       (1.34 to 1.50). RVT trunks would widen the split. Release 1.3 lowers
+       the trunks' gain with SLVT cells (lanes 1.50 to 1.55, route 1.65) and
+       aims SS and FF apart by a plan over both corners; the route keeps a
+       split of 12.7 ps (+5.2 ps at SS, -7.5 ps at FF against the flat mean).
+       Boundary hold at FF is +12.7 ps at the least (lane 3), +17.9 ps at the
+       route. The reviewer of release 1.3 measured the wire between repeaters
+       at 1.01 to 1.02 (one set of RC rules serves both corners; 30.0, 15.1,
+       18.2, 29.3 and 1.5 ps of wire at SS on lanes 0 to 3 and the route) and
+       proposed RVT delay buffers where a partition must move later; not done,
+       since a higher trunk gain moves the paths away from the top's 1.63.
+     - flat boundary reports at SS and FF; ``make clock-offsets`` and ``make
+       balance-offsets``; ``make build/balance/stages.txt``
    * - DR-22
      - The clock plan's limits table, the pins that set the skew and the
        flow constraints' comment on the flat mean still gave run 018's
@@ -333,3 +354,93 @@ RTL (``make eco-bench``).
        result for code 12 against code 8.
      - ``exceptions``: version 6 on sessions whose rules would match the
        bytes read as IPv4, with vrf, rule and next hop zero
+
+Release 1.3's clock trim (the specification's clock plan, clock trim) was read
+by a reviewer who had no part in it, with the requirements, the trim's
+scripts, the plan, the offsets before and after, the flat timing of the
+trimmed top and its sign-off run. The reviewer measured arrival and slew along
+the shared root, the trunks and the swapped cells, traced every path into and
+out of the two swapped cells' cones, and found sound: the after-table against
+the plan (within 1.5 ps, the route at SS), the one-at-a-time swaps against the
+whole trunk (within 0.9 ps), the added buffers' stages (14.9 to 15.3 ps at SS
+against 15.5 measured), the top-tree swaps (-10.16 and -5.88 ps against -10.19
+and -6.03), setup into the cones at SS (106.4 ps or more) and hold out of them
+at FF (4.4 ps or more), and the flat mean's move and the ``out_ready`` window.
+The faults:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Status
+     - Fix
+     - Covered by
+   * - DR-28
+     - No check held release 1.3's own targets: the clock-arrival check
+       bounds the skew at 100 ps, the offsets summary fails only on missing
+       rows, and the goals count cells and nets. The first trial, with the
+       top's other registers 10.0 ps after the flat mean at SS and 10.7 ps at
+       FF, passed every check that it reached.
+     - fixed
+     - ``make balance-targets`` holds every group within 10 ps of the flat
+       mean at SS and FF, the skew at 89 ps at SS and 63.2 ps at FF and the
+       insertion at 600 ps at SS; ``make signoff`` runs it.
+     - ``balance-targets-case``: the first trial's offsets are refused
+   * - DR-29
+     - The trunk stage table and the measurements after the trim were those
+       of the first trial, whose rerouted root net gave the shared buffer's
+       stage 28.2 to 29.7 ps.
+     - fixed
+     - Both were measured again on the delivered layout (the shared stage
+       28.2 ps before and after), and the measurements after the trim now
+       depend on the trimmed netlist as well as its parasitics.
+     - ``make build/balance/stages.txt``
+   * - DR-30
+     - The router moved the wires of the shared root net and of five leaf
+       clock nets of the arbiter as neighbours of the new cells (69
+       neighbours in all); the first trial's rerouted root net raised the
+       slew at the top tree's first buffer from 19.9 to 28.7 ps and moved the
+       whole top tree 7.0 ps at SS. The goals bound counts, not which nets.
+     - open
+     - On the delivered layout the root net is 5.34 fF and 1,110 ohm against
+       5.37 fF and 1,116 ohm, and the top tree's first input moved 0.02 ps;
+       the flat figures include the leaf nets' moves. Not done: keeping the
+       root and the top tree's nets out of the ECO's routes, a bound on the
+       first buffer's arrival and slew, and a check of the changed cells and
+       nets against the plan.
+     - ``scripts/eco/rerouted_nets.py`` lists every rerouted net
+   * - DR-31
+     - The plan counts the late derate twice: the measurements read late
+       arrivals, which carry the 1.05 derate, and the plan takes them as
+       midway shifts and scales them by 1.05 again for the late extremes.
+       The route's trunk moved its late arrival 22.3 ps at SS and its midway
+       mean 20.9 ps; the route came 1.5 ps earlier than planned.
+     - open
+     - Midway shifts are the late ones over 1.05, and the late extremes move
+       by the late ones. Not done in release 1.3, since a changed model gives
+       another plan and another layout than the one signed off; the next
+       trim takes it.
+     - ``make balance-offsets`` against ``build/balance/plan/plan.txt``
+   * - DR-32
+     - The plan moves a group's late extremes by the group's mean shift,
+       while the two swapped cells clock 1,346 of the 2,365 top other
+       registers: the FF skew's latest pin, ``u_control.cfg_wdata[21]``,
+       lies outside both cones and moved +0.2 ps where the plan moved it
+       -2.2 ps (FF skew 46.1 ps against 43.8 planned).
+     - open
+     - Move each register's extreme by its own cone's shift. Not done in
+       release 1.3, for the reason of DR-31.
+     - ``make balance-targets``
+   * - DR-33
+     - The flow's margins on the ``out_ready`` paths (9 ps of hold) and the
+       chip's ingress paths (12 ps) were derived when the top's registers
+       sat 9.6 ps (FF) and 6.6 ps (SS) after the flat mean; after the trim
+       they sit 2.6 and 0.7 ps after it, so a new routing of the top would
+       repair hold about 7 ps beyond need.
+     - open
+     - Release 1.3 does not lay the top out again; a later relayout derives
+       the margins from its own flat offsets. The trimmed layout's flat hold
+       meets at FF: ``out_ready`` +10.8 ps, the chip's inputs +10.8 ps.
+     - ``make clock-offsets``; flat timing

@@ -87,15 +87,16 @@ tree and a trunk of its own to each partition clock pin reach every register
 and memory clock pin of both levels, as Clock plan in :doc:`spec` describes.
 Measured on the flat design, with every partition's extracted parasitics:
 
-=================================  ========  ===================  ===================
-Figure                             Limit     SS (run 022)         FF (run 022)
-=================================  ========  ===================  ===================
-insertion, pin to any flop or      600 ps    576.0 ps             341.1 ps
+=================================  ========  ===================  ===================  ===================  ===================
+Figure                             Limit     SS (run 022)         FF (run 022)         SS, release 1.3      FF, release 1.3
+                                                                                       (run 026)            (run 026)
+=================================  ========  ===================  ===================  ===================  ===================
+insertion, pin to any flop or      600 ps    576.0 ps             341.1 ps             586.1 ps             341.3 ps
 memory clock pin
-arrival at the flops                         511.4 to 576.0 ps    288.2 to 341.1 ps
-arrival at the memory clock pins             478.2 to 528.3 ps    277.9 to 323.5 ps
-skew across both levels            100 ps    97.8 ps              63.2 ps
-=================================  ========  ===================  ===================
+arrival at the flops                         511.4 to 576.0 ps    288.2 to 341.1 ps    519.0 to 586.1 ps    305.5 to 341.3 ps
+arrival at the memory clock pins             478.2 to 528.3 ps    277.9 to 323.5 ps    500.3 to 550.4 ps    295.2 to 327.1 ps
+skew across both levels            100 ps    97.8 ps              63.2 ps              85.8 ps              46.1 ps
+=================================  ========  ===================  ===================  ===================  ===================
 
 The figures count every flop and all 33 memory clock pins of both levels
 (45,850 flops), from the flat design's late arrivals with the 5% derate. The
@@ -395,6 +396,19 @@ paddlefish  GDS, which carries the ECO lane four times, and the timing
             models, which contain the lane's; the SPEF differs only in its
             date line, and the LEF, netlist and SDC views are the same
 ==========  ==============================================================
+
+Release 1.3's views stand under ``build/views_balance/LEVEL/``, from the ECO
+lane's and the route's layouts and sign-off runs and the trimmed top (``make
+views-balance``; ``make views`` writes all three sets). Against release 1.2
+(run 026) the lane's and the route's views are the same, byte for byte, and
+the top's differ in its GDS, netlist and SPEF (the trim's cells and nets), its
+timing models and its SDC views, whose port budgets count from another
+register at the mean arrival of the top's own 7,025 registers
+(``u_arbiter.g_lane[2].u_queue.g_entry[2].stored[1]``, 501.6 ps at SS and 301.1
+ps at FF, where release 1.2's was at 503.1 and 301.7 ps); its LEF is the same.
+Flat, the trim moves the port budgets' reference register 4.4 ps later at SS
+and 6.4 ps at FF: the chip's inputs lose that much setup at SS and gain it in
+hold at FF, and its outputs the other way round (the clock plan's clock trim).
 
 ``make check-views`` loads each level's views, and nothing else but the kit, into
 a fresh timer session for each mode at SS and at FF, the top with the

@@ -974,6 +974,154 @@ to 3.6 ps shorter (run 021); it does
 not repair hold at global routing, whose estimate puts its tree up to 50 ps
 late at FF (run 017).
 
+Clock trim
+~~~~~~~~~~
+
+Release 1.3 trims the top's clock distribution of release 1.2 on sign-off's
+own extraction, so that the skew holds with room to spare; the figures above
+are release 1.1's and 1.2's. The partitions, the top's placement and its
+function are release 1.2's.
+
+What has to track from SS to FF is the whole path from the buffer that the
+trunks and the top's tree share to each register, not each trunk alone. From
+that buffer's input the top's register tree gains 1.63 to the late mean of its
+registers (530.9 ps at SS, 324.9 ps at FF after the trim), while the
+partitions' own trees gain 1.80 (lanes, 328.3 / 182.9 ps) and 1.81 (route,
+348.0 / 192.5 ps). A partition's whole path matches the top's at both corners
+only where its trunk, the shared buffer included, gains about 1.43 (lanes) or
+1.38 (route), which is less than the trees gain, not as much. The wire-bound
+repeater stages of 55 to 88 um, whose wire takes 9 ps at SS and FF alike, gain
+1.34 to 1.50; the cell-bound delay buffers gain 1.60 as SLVT, 1.74 as LVT and
+1.91 as RVT. These delay buffers are the stages that cannot be made to track:
+no cell of the library gains as little as the trunks need. The trim lowers
+each trunk's gain toward it with SLVT cells, to 1.50 to 1.55 for the lanes
+(1.53 to 1.63 before) and 1.65 for the route (1.71). The route, whose tree is
+the deepest, is left with the widest split between the corners: +5.2 ps at SS
+and -7.5 ps at FF against the flat mean, 12.7 ps apart, where it stood at
+-11.2 and -17.5 ps, 6.3 ps apart, before; the plan spends that split to bring
+both corners within the target. Making the trunks RVT, as DR-21 proposed,
+would have raised their gain, away from what the paths need.
+
+The trim is a stage of its own on release 1.2's routed top (``make
+finish-paddlefish-balance``):
+
+- ``make clock-offsets`` gives each register group's offset against the flat
+  mean at SS and FF on sign-off's extraction of the start;
+- a measurement, flat on the same extraction, one session a corner, reads what
+  each move does: each trunk cell swapped to another threshold voltage, a
+  delay buffer added after a trunk's head (its delay read off the trunks' own
+  delay buffers), and each cell of the top's tree that clocks 200 registers or
+  more of one top group alone swapped to a faster threshold voltage;
+- a plan picks the moves that bring every group nearest the flat mean at both
+  corners with the SS skew at the least that the groups' own spreads allow
+  (the route's 86.4 ps), swaps being preferred to added cells;
+- the stage applies the plan by query: swaps keep each cell's place, pins and
+  wires; added buffers take free sites after each trunk's head, so that the
+  net that the shared buffer drives to the top's tree keeps its wires, and
+  only their nets are routed again; the top's routed hold ECO then runs again.
+
+A swap or an added buffer moves a trunk by 3 to 9 ps at SS and 1 to 11 ps at
+FF, where one delay buffer of release 1.2 moved it by 13 to 22 ps.
+
+Trunk stages, flat on sign-off's extraction, late arrival from one cell's
+input to the next one's, before and after the trim (run 026, ``make
+build/balance/stages.txt``):
+
+=====  ==================  ============  ===================================  =========  ========  =========  ========  ===========  ==========
+Trunk  Stages              Cells before  Cells after                          SS before  SS after  FF before  FF after  Gain before  Gain after
+=====  ==================  ============  ===================================  =========  ========  =========  ========  ===========  ==========
+lane0  delay buffers, 1    1 BUFx4f_L    1 BUFx4f_SL                          23.7       18.1      13.6       10.9      1.74         1.66
+lane0  added buffers, 2    -             2 BUFx4f_SL                          -          33.3      -          20.7      -            1.61
+lane0  repeater stages, 3  3 BUFx16f_L   2 BUFx16f_SL, 1 BUFx16f_L            112.0      102.5     77.5       74.4      1.45         1.38
+lane0  last stage, 1       1 BUFx16f_L   1 BUFx16f_L                          27.1       27.1      16.5       16.5      1.64         1.64
+lane0  whole trunk                                                            190.9      209.2     124.4      139.4     1.53         1.50
+lane1  delay buffers, 4    4 BUFx4f_L    4 BUFx4f_SL                          76.4       64.8      43.5       40.0      1.76         1.62
+lane1  added buffers, 2    -             2 BUFx4f_SL                          -          30.2      -          18.8      -            1.61
+lane1  repeater stages, 2  2 BUFx16f_L   2 BUFx16f_SL                         65.3       56.5      44.1       41.3      1.48         1.37
+lane1  last stage, 1       1 BUFx16f_L   1 BUFx16f_L                          25.2       24.8      15.5       15.5      1.63         1.60
+lane1  whole trunk                                                            195.0      204.6     119.8      132.3     1.63         1.55
+lane2  delay buffers, 4    4 BUFx4f_L    3 BUFx4f_SL, 1 BUFx4f_L              77.3       67.9      43.9       40.9      1.76         1.66
+lane2  added buffers, 1    -             1 BUFx4f_SL                          -          15.3      -          9.5       -            1.61
+lane2  repeater stages, 2  2 BUFx16f_L   2 BUFx16f_SL                         70.0       60.7      47.9       44.8      1.46         1.35
+lane2  last stage, 1       1 BUFx16f_L   1 BUFx16f_L                          26.4       26.0      16.1       16.1      1.64         1.61
+lane2  whole trunk                                                            201.7      198.0     124.7      128.1     1.62         1.55
+lane3  delay buffers, 1    1 BUFx4f_L    1 BUFx4f_SL                          23.3       19.5      13.4       11.9      1.74         1.64
+lane3  repeater stages, 4  4 BUFx16f_L   1 BUFx16f_SL, 3 BUFx16f_L            133.5      129.2     90.2       89.1      1.48         1.45
+lane3  last stage, 1       1 BUFx16f_L   1 BUFx16f_L                          25.0       25.0      15.5       15.5      1.61         1.61
+lane3  whole trunk                                                            210.0      201.9     135.9      133.3     1.55         1.51
+route  delay buffers, 5    5 BUFx4f_L    1 BUFx4f_R, 3 BUFx4f_SL, 1 BUFx4f_L  94.1       92.1      53.5       53.8      1.76         1.71
+route  added buffers, 2    -             2 BUFx4f_SL                          -          30.5      -          18.6      -            1.64
+route  repeater stages, 1  1 BUFx16f_L   1 BUFx16f_SL                         23.2       20.1      14.3       13.4      1.62         1.50
+route  last stage, 1       1 BUFx16f_L   1 BUFx16f_SL                         20.2       17.1      12.2       11.3      1.66         1.51
+route  whole trunk                                                            165.8      188.0     96.9       114.0     1.71         1.65
+=====  ==================  ============  ===================================  =========  ========  =========  ========  ===========  ==========
+
+Offsets of each group's mean against the flat mean of all 45,850 registers,
+midway between early and late, derated (run 026, ``make clock-offsets`` before
+and ``make balance-offsets`` after):
+
+=======================  ==========  ==========  ==========  ==========
+Group                    SS before   SS after    FF before   FF after
+=======================  ==========  ==========  ==========  ==========
+top ingress registers    -2.7 ps     -7.1 ps     +4.6 ps     -1.7 ps
+top egress registers     +5.9 ps     +1.5 ps     +8.3 ps     +2.0 ps
+top other registers      +15.6 ps    +6.6 ps     +15.4 ps    +7.1 ps
+lane 0                   -8.1 ps     +4.8 ps     -1.9 ps     +6.0 ps
+lane 1                   -4.4 ps     +0.4 ps     -6.1 ps     -0.6 ps
+lane 2                   +1.9 ps     -5.7 ps     -1.5 ps     -4.5 ps
+lane 3                   +9.8 ps     -2.1 ps     +8.8 ps     +0.1 ps
+route                    -11.2 ps    +5.2 ps     -17.5 ps    -7.5 ps
+flat mean                496.4 ps    500.9 ps    292.2 ps    298.5 ps
+=======================  ==========  ==========  ==========  ==========
+
+The top's other registers are the arbiter, the steering, the control decode,
+the bridge and the reset synchronizers; the trim makes two buffers of the
+arbiter's branch LVT (``clkbuf_5_4_0_core_clk`` and ``clkbuf_6_3__f_core_clk``,
+whose cones hold top other registers alone), which brings 686 of the 2,365
+10.2 ps earlier at SS and 5.3 ps at FF, and 660 others 6.0 and 2.1 ps earlier. The plan predicted every offset
+within 0.6 ps of these but the route's at SS, which came 1.5 ps earlier than
+predicted; its cause was not traced. A first trial added its buffers before each trunk's
+head, which routed the shared buffer's net again: the top's registers then
+came 3.4 ps later against the partitions than planned, and its other
+registers 10.7 ps after the flat mean at FF (run 026), the effect that DR-19
+describes. The flat mean moves 4.4 ps later at SS and 6.4 ps at FF, and with
+it the port budgets' reference register.
+
+Limits and margins after the trim, over every flop and SRAM clock pin of both
+levels, from the flat arrival tables (run 026, ``make own-checks-balance``):
+
+====================  =========  ================  ================
+Figure                Target     SS                FF
+====================  =========  ================  ================
+insertion, port to    600 ps     586.1 ps          341.3 ps
+any sink                         (release 1.2:     (341.1)
+                                 576.0)
+skew across both      89 ps at   85.8 ps           46.1 ps
+levels                SS, 63.2   (97.9)            (63.2)
+                      ps at FF
+====================  =========  ================  ================
+
+At SS the skew now runs from the route's level-2 child SRAM tap (500.3 ps) to
+the route's latest registers (586.1 ps): it is the route's own spread, the
+least that the partitions allow, and no other group reaches either end. At FF
+it runs from the route's VRF table tap (295.2 ps) to the top's control decode
+(341.3 ps). A shift of the top's registers by the 9 to 11 ps that two routings
+of its tree gave (DR-19) leaves the SS skew where it is, since the top's
+registers lie 26 ps inside the route's ends; the offsets, with 2.5 ps to spare
+at the tightest group, would not hold through such a shift. ``make balance-targets`` holds every
+group within 10 ps of the flat mean at SS and FF, the skew at 89 ps at SS and
+63.2 ps at FF and the insertion at 600 ps at SS.
+
+The trim makes two cells of the arbiter's branch faster and moves every
+partition, so the top's routed hold ECO runs again after it: 8 scan inputs in
+the arbiter and the steering came within its 6 ps margin in the flow's view
+(worst +3.5 ps) and took an ``HB1xp67_ASAP7_75t_R`` each. Flat, hold at FF is
++4.4 ps at the least (release 1.2: +2.3 ps), and every partition boundary
++12.7 ps or more (+2.6 ps at the route before). The top's hold buffers are
+10.5% of its cell area in the flow's report, which counts the flow's own hold
+buffers alone, as in release 1.2; counting the hold ECOs' delay cells too, they
+are 11.54% against release 1.2's 11.53%, and 7.11% over the whole design.
+
 Power plan
 ----------
 
