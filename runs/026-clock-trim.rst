@@ -241,9 +241,14 @@ with release 1.2's top as the frozen start, on the working build::
 
 The record check failed because ``runs/signoff.csv`` had no row for the new
 configuration (the command asks for one run with ``--record``); every other
-check passed. A second whole run, ``signoff run
-signoff/paddlefish_balance.toml --record -j 7`` into its own folder, writes the
-configuration's figures to ``runs/signoff.csv``; its verdict is given below.
+check passed. A second whole run on the same layout, ``signoff run
+signoff/paddlefish_balance.toml --record -j 7`` into a folder of its own, wrote
+the configuration's figures to ``runs/signoff.csv`` (72 minutes)::
+
+  SIGNOFF PASS paddlefish_balance: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures equal the first run's but the bench's run time. The table and
+figures below are the first run's.
 
 =========================  ===============  ===============  ==================
 Figure (sign-off)          Release 1.2      Release 1.3      Bound
@@ -274,8 +279,9 @@ Figure              Value  Goal   Reason
 ==================  =====  =====  ==============================================
 
 ``frozen`` passed its six items: ports, logic, placement, pins, pin order and
-outline. This run's configuration bounded ``cells_added`` at 16, written
-before the final trial; the committed one bounds it at 15. ``equiv`` proved
+outline. The first run's configuration bounded ``cells_added`` at 16, written
+before the final trial; the run with ``--record`` had the committed bound of
+15, and its goals passed too. ``equiv`` proved
 the trimmed netlist equal to release 1.2's synthesized patched top (6 of 6),
 and ``rtl`` proved it equal to the patched RTL (6 of 6). ``drc`` ran the deck
 on 286 of the die's 1,428 windows, as the command draws them, with no marker
@@ -293,7 +299,8 @@ Open
 ----
 
 - The release run of release 1.3, in a fresh clone with ``--release``, is not
-  made in this run.
+  made in this run, and ``lane_ipv6`` and ``route`` were not judged again
+  here: their layouts and sign-off runs are those of runs 024 and 023.
 - The offsets keep 2.5 ps of the 10 ps target at the tightest group (the route
   at FF); the 9 to 11 ps that two routings of the top's tree moved its
   registers (DR-19) would break them, though not the skew.

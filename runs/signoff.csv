@@ -42,6 +42,21 @@ paddlefish,setup_slack_ns,0.007214
 paddlefish,synth_cells,17734
 paddlefish,timed_endpoints,34460
 paddlefish,wire_length_um,394675
+paddlefish_balance,bench_latency_cycles,40
+paddlefish_balance,bench_packet_rate_gpps,1
+paddlefish_balance,cell_area_um2,4873.51
+paddlefish_balance,core_area_um2,138322
+paddlefish_balance,die_area_um2,140229
+paddlefish_balance,excepted_endpoints,368
+paddlefish_balance,exceptions,16
+paddlefish_balance,hold_slack_ns,0.00445
+paddlefish_balance,max_delays_ns,1
+paddlefish_balance,period_ns,1
+paddlefish_balance,power_mw,7.11947
+paddlefish_balance,setup_slack_ns,0.009874
+paddlefish_balance,synth_cells,17734
+paddlefish_balance,timed_endpoints,34460
+paddlefish_balance,wire_length_um,394730
 paddlefish_ipv6,bench_latency_cycles,40
 paddlefish_ipv6,bench_packet_rate_gpps,1
 paddlefish_ipv6,cell_area_um2,4872.23
