@@ -34,8 +34,9 @@ in :doc:`spec`, and the test or run that covers it. Bench runs are named by thei
      - The top makes up each taken slot by holding one lane's ``in<i>_ready``
        low for one packet slot, the waiting lane that the round robin would
        serve last.
-     - bench ``routeslots``: a route write every 1,000 cycles at full rate,
-       latency back to its uncontended value, accepted headers counted
+     - bench ``routeslots``: a route write every 1,000 cycles at full rate; in
+       the second half of each interval no latency above the largest before
+       the writes, so no lasting backlog; accepted headers counted
    * - DR-3
      - At full rate the next header's beat 1 replaced the current one before
        the walk had found the inner offset.
@@ -174,8 +175,9 @@ stood. The bench prints a line for each, starting with ``CASE1`` to ``CASE5``.
      - already handled
      - The slave keeps ``ahb_hreadyout`` high with no data phase of its own
        open, takes every address phase, and ends an access that needs the core
-       with ERROR: after one wait state in reset, 7 to 9 while the tables
-       clear.
+       with ERROR: after one wait state in reset, and while the tables clear
+       after the wait states of an error of the control decode (AHB-Lite slave
+       in the interface).
      - bench ``corereset``, ``CASE3``: accesses through a 2,000-cycle core reset
        and the clear after it, with ``ahb_hready`` from another slave's data
        phase; a monitor in every run that ``ahb_hreadyout`` is never low

@@ -250,7 +250,8 @@ Table programming rules
   time.
 
 Table accesses take capacity from the data path. A rule's last-word write or
-word-0 read holds that lane's ingress for one packet slot. Every access to the
+word-0 read holds that lane's ingress for one packet slot and until the access
+is done (the beats lost are in :doc:`interface`, Ingress). Every access to the
 route's region, of any word, takes one route request slot, which the top makes
 up at full load by holding one lane's ingress for one packet slot. At full load
 a root entry thus costs nine packet slots, a bitmap eight, a child entry two and

@@ -136,7 +136,9 @@ source holds its beat until it is taken. Framing by ``in<i>_first`` is given in
   finished its session clear,
 - while its header buffer is full (egress back-pressure),
 - for one packet slot (four cycles) around each rule-store access of that lane
-  (a rule's last-word write or word-0 read), and until that access is done,
+  (a rule's last-word write or word-0 read), and until that access is done: 4
+  to 8 cycles, so that at full rate, where lookups keep the rule store busy,
+  the lane loses 5 to 8 beats for each such access,
 - for one packet slot when the top takes a request slot for an access to the
   route's region while a lookup request is waiting, the lane being the waiting
   one that the arbiter would serve last.
@@ -189,10 +191,19 @@ A transfer gets a two-cycle ERROR response (``ahb_hreadyout`` low with
 Other transfers get OKAY. ID and STATUS answer with one wait state, and errors
 that the fabric side decides (size, alignment, ``ahb_haddr[31:20]``, writes to
 ID or STATUS) at once. Every other access crosses to the core clock and inserts
-wait states until it is done. At a fabric clock of 500 MHz these are 6 to 7 for
-a counter, 7 to 9 for an error that the core side decides, 9 to 13 for a
-session or rule access and 17 to 23 for a route table access. The slave takes
-one transfer at a time.
+wait states until it is done. At a fabric clock of 500 MHz these are 6 to 9 for
+a counter and for an error of the control decode (an address in region 0 or 6
+to 15 that maps to no register, a write to a counter, any access while the core
+clears), 8 to 16 for an access to a lane region (the upper end for a rule-store
+access under traffic on that lane) and 9 to 24 for an access to the route region
+(21 to 24 for a table access), including words that only stage or read the
+holding register and addresses that the partition refuses. An access whose
+address phase ends at the edge that ends the previous core-side access's data
+phase takes two more than one whose address phase ends two or more fabric
+cycles after that edge, and one ending one cycle after it takes one more; the
+ranges include these. A synchronizer's first
+stage that goes metastable can add one more for each crossing of the bridge's
+handshake that it delays. The slave takes one transfer at a time.
 
 Address map
 ~~~~~~~~~~~
@@ -284,10 +295,11 @@ and returns word 0. A read of any other word returns that word of the
 read-holding register, as loaded by the last word-0 read in that partition, of
 whatever table. Words above the width of the entry last loaded read as 0.
 
-Neither register is reset. After power-up, and after any reset that cut off a
-sequence of word accesses, their content is unknown to software, which must
-write every word of an entry before its last word and read word 0 before the
-others.
+An access answered ERROR changes neither register, unless a reset cut it off
+(see Resets). Neither register is reset. After power-up, and after any reset
+that cut off a sequence of word accesses, their content is unknown to software,
+which must write every word of an entry before its last word and read word 0
+before the others.
 
 Resets
 ------
@@ -307,9 +319,11 @@ ingress beat               not taken             not taken             taken as 
 AHB access to ID or        OKAY after one wait   OKAY after one wait   not taken
 STATUS                     state                 state                 (``ahb_hreadyout``
                                                                        low)
-any other AHB access       ERROR after one wait  ERROR after 7 to 9    not taken
-                           state                 wait states           (``ahb_hreadyout``
-                                                                       low)
+any other AHB access       ERROR after one wait  ERROR after the wait  not taken
+                           state                 states of an error    (``ahb_hreadyout``
+                                                 of the control        low)
+                                                 decode (AHB-Lite
+                                                 slave)
 egress beat                none                  none                  given as usual
 =========================  ====================  ====================  ====================
 
@@ -325,13 +339,21 @@ STATUS bit 0 rise within 300 core cycles of the release of ``core_rst_n``
 (about 265 by the RTL's count). Until then every AHB access that needs the core
 gets ERROR. The AHB slave and the fabric clock domain keep running. An AHB
 access in flight when the core reset arrives ends with ERROR. A write in flight
-has then been applied wholly or not at all.
+has then been applied wholly or not at all. The core synchronizer's output falls
+at the second ``core_clk`` edge of the reset and reaches the bridge's fabric
+half at the third ``fabric_clk`` edge after that. An access is in flight if its
+data phase has not ended by the fourth ``fabric_clk`` edge after the
+synchronizer's output falls; one that has ended by then ends with OKAY and has
+taken effect.
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
 
 The core keeps processing headers. An AHB access in flight ends with ERROR, and
-a write in flight has been applied wholly or not at all. ``ahb_hreadyout`` is
+a write in flight has been applied wholly or not at all. An access is in flight
+if its data phase has not ended by the fourth ``fabric_clk`` edge of the reset,
+at which the reset reaches the slave and the bridge's fabric half; one that has
+ended by then ends with OKAY and has taken effect. ``ahb_hreadyout`` is
 low from the fourth ``fabric_clk`` edge of the reset until the reset is released
 and the core half of the bridge is idle, and the slave takes no transfer in
 that time. ``ahb_hreadyout`` is high again within 16 fabric cycles after
@@ -396,8 +418,10 @@ AHB access while the core is in reset or    ERROR, nothing written. The slave ke
 clears                                      ``ahb_hreadyout`` high while no data phase
                                             of its own is open, takes the address
                                             phase, and ends the data phase with ERROR
-                                            after one wait state in reset and 7 to 9
-                                            while the core clears.
+                                            after one wait state in reset and, while
+                                            the core clears, after the wait states of
+                                            an error of the control decode (AHB-Lite
+                                            slave).
 Ingress beat while the lane clears          not taken (``in<i>_ready`` low).
 ==========================================  ==========================================
 

@@ -401,13 +401,11 @@ before or after the write's slot. At full load the top makes up each taken slot
 by holding one lane's ``in<i>_ready`` low for one packet slot, so the request
 queues hold no lasting backlog. The hold is made only when a request was
 waiting as the slot was taken, and it goes to the waiting lane that the round
-robin would grant last. That lane's request is the one pushed into its next
-packet slot, and after the hold the lane is granted first, so every lane's
-latency returns to its uncontended value. Holding another lane would also
-drain the queues, but the lane granted last would stay one cycle late, because
-its header buffer read-ahead has no slack at full rate. The hold lasts four
-cycles and starts in the second cycle after the slot. Under steady load the
-lanes are held in turn.
+robin would grant last. The hold lasts four cycles and starts in the second
+cycle after the slot. The hold drains the queues, but the round robin's order
+after it can differ, so at full load a lane's latency can settle at another
+value from 40 to 43 cycles. Which lane is held depends on the slot's cycle
+against the lanes' packet slots, so one lane can take every hold.
 
 Top level
 ---------
@@ -499,7 +497,9 @@ scan_out               out   2      scan chain outputs
 
 The lane starts with 8 request credits after reset, spends one on each
 ``rreq_valid`` and regains one on each ``rreq_credit``. Responses come back in
-request order, one per request, and are never refused.
+request order, one per request, and are never refused. A credit comes two or
+more cycles after its request and a response 29 or more cycles after it; any
+later timing is allowed.
 
 Route ports
 ~~~~~~~~~~~
@@ -1172,42 +1172,25 @@ the default pitch break the deck's cut spacing. The platform gives M8 and M9 no
 resistance, which stops the drop analysis of the mesh, so the layout flow takes
 their resistance from the extraction rules and their capacitance from M7's.
 
-The partition grid took its present form after the route's first sign-off run
-on the RTL with root entries (run 012), which dropped 1.56% (10.9 mV) at the VRF
-table. Every other
-memory dropped under 2 mV. The drop sits in the cuts between the table's M4
-bars, the M5 straps and the M6 pins, so each change added cuts:
-
-================================================  ===============
-Change (run 012)                                  Route drop
-================================================  ===============
-core grid only                                    1.56%
-M5 straps over every memory at 1.08 um            0.90%
-and the route's M6 pin straps at 2.7 um           0.59%
-and 0.312 um M5 straps over the VRF table         0.45%
-================================================  ===============
-
-The wide straps of the last step drew M4-M5 vias whose M4 shapes break the
-deck's M4 width rule, and the top's sign-off run counted 248 such markers over
-the VRF table (run 014). The grid now puts straps of the memories' width over
-the table at half the memories' pitch (0.54 um), so that each M6 strap over it
-meets twice as many cuts. This grid has not yet been through a layout run, and
-its drop at the VRF table is not known.
+The VRF table, read in every lookup, draws its current through the cuts between
+its M4 bars, the M5 straps and the M6 pins, so the route's grid has more cuts
+there: M5 straps over the table at half the memories' pitch (0.54 um), so that
+each M6 strap over it meets twice as many cuts, and M6 pins at half the lane's
+pitch. With the core grid alone the route dropped 1.56% at the table (run 012).
 
 The drop analysis feeds the top from a bump plan of 16 um pads on a 43.2 um
 square grid, VDD and VSS alternating, each pad feeding the M9 strap of its net
 under its centre at three points 6 um apart, 120 points a rail. The chip's bump
 map must feed the top's M9 at least as densely for the top's figure to hold.
 
-=========  ======  =====================================  ==========
-Level      Limit   Static drop                            Run
-=========  ======  =====================================  ==========
-lane       0.5%    0.17%                                  014
-route      0.5%    0.45%, with 0.312 um straps over the   014
-                   VRF table
-top        1.5%    0.51%                                  014
-together   2%      0.96%                                  015
-=========  ======  =====================================  ==========
+=========  ======  ============  ========================
+Level      Limit   Static drop   Runs
+=========  ======  ============  ========================
+lane       0.5%    0.168%        018, 019, 023, 025
+route      0.5%    0.456%        017, 018, 019, 023, 025
+top        1.5%    0.531%        022, 023, 025, 026
+together   2%      0.987%        022, 023, 025, 026
+=========  ======  ============  ========================
 
 The memories' power comes from their typical-only views, so these drops are
 estimates.

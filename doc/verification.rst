@@ -140,11 +140,15 @@ requests) and of :doc:`spec` (Framing, Resets and clocks).
        every lookup misses. ``CASE3`` reads a rule, child and bitmap entry back
        unchanged and a session and VRF entry back as zero.
    * - An AHB access that needs the core gets ERROR while the core is in reset
-       (one wait state) or clears (7 to 9); ID and STATUS are still served.
+       (one wait state) or clears (those of an error of the control decode,
+       AHB-Lite slave); ID and STATUS are still served.
      - Core reset alone; Meeting requests
      - ``corereset`` (``CASE3``)
      - 26 accesses during a 2,000-cycle reset and 5 during the clear, with
-       ``ahb_hready`` from another slave's data phase; wait states counted.
+       ``ahb_hready`` from another slave's data phase; wait states counted and
+       held to one in reset and 7 to 9 in the clear, which is narrower than
+       the interface's 6 to 9: in this test the fabric clock keeps twice the
+       core period at one phase, at which 6 does not occur.
    * - An access in flight when either reset arrives ends with ERROR, and a
        write has taken effect wholly or not at all.
      - Core reset alone; Fabric reset alone; Meeting requests
