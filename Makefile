@@ -78,8 +78,6 @@ ci-flow: global-place-lane
 include ci.mk
 include eco.mk
 include tools/eco.mk
-include balance.mk
-include tools/balance.mk
 
 # sign-off of release 1.3: the ECO lane, the route and the trimmed top, each judged by the command as soon as its layout
 # is finished, with release 1.1's levels and release 1.2's top built as the layouts they start from; then the views and
@@ -270,3 +268,7 @@ own-checks-cases:
 # hand-off views and their own check
 include views.mk
 include scripts/signoff/clock_offsets.mk
+# release 1.3's rules last, since their prerequisites name the flop libraries, the flat runs' files and the views defined
+# above
+include balance.mk
+include tools/balance.mk
