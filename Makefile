@@ -237,7 +237,7 @@ $(addprefix scan-shift-,$(LEVELS)): scan-shift-%: $(own_dir)/cells/asap7_cells.v
 
 # each check refuses a bad input kept in tests/cases
 .PHONY: own-checks-cases
-own-checks-cases:
+own-checks-cases: $(own_dir)/cells/asap7_cells.v
 	mkdir -p $(own_dir)/cases
 	@echo "flat timing with a lane SPEF that holds the clock net alone"
 	$(MAKE) --no-print-directory flat-timing-func-SS FINAL_SPEF_lane_SS=tests/cases/clock_only.spef \
@@ -253,8 +253,9 @@ own-checks-cases:
 	  paddlefish=$(SIGNOFF_REPORT_paddlefish)) > $(own_dir)/cases/layout_budgets.txt; \
 	  cat $(own_dir)/cases/layout_budgets.txt; grep -q '^FAIL ir-drop lane .*0.800%' $(own_dir)/cases/layout_budgets.txt
 	@echo "four-state reset with ahb_hreadyout left out of the reset"
-	sed -f tests/cases/hreadyout_unreset.sed rtl/top_ahb.sv > $(own_dir)/cases/top_ahb.sv
-	printf '%s\n' $(subst rtl/top_ahb.sv,$(own_dir)/cases/top_ahb.sv,$(control_x_files)) > $(own_dir)/cases/control_x.f
+	test "$(words $(filter %rtl/top_ahb.sv,$(control_x_files)))" = 1
+	sed -f tests/cases/hreadyout_unreset.sed $(filter %rtl/top_ahb.sv,$(control_x_files)) > $(own_dir)/cases/top_ahb.sv
+	printf '%s\n' $(patsubst %rtl/top_ahb.sv,$(own_dir)/cases/top_ahb.sv,$(control_x_files)) > $(own_dir)/cases/control_x.f
 	$(call four_state_sim,$(own_dir)/cases/control_x.f,control_x_tb) > $(own_dir)/cases/control_x.log 2>&1; \
 	  $(call verdict,$(own_dir)/cases/control_x.log,control-x); grep -q '^FAIL ahb_hreadyout' $(own_dir)/cases/control_x.log
 	@echo "scan shift with the shift enable of the lane's first scan flop tied low"
