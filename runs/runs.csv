@@ -66,3 +66,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 025,2026-12-25,paddlefish_ipv6,release,7.2,0,2.3,,0,4872,"SIGNOFF FAIL under the release bars on frozen and goals alone (tool: pending rows, open items count as failures); every own check and ECO check PASS, flat FF hold +2.3 ps, SS skew 97.9 ps"
 026,2026-12-26,paddlefish_balance,clock trim,9.9,0,4.5,,0,4874,"release 1.3: release 1.2's top with its clock trimmed on sign-off's extraction: 24 cells swapped in place, 7 trunk buffers and 8 hold cells added, 96 nets routed again; SS skew 85.8 ps (was 97.9), FF 46.1 ps (63.2); every group within 7.5 ps of the flat mean (15.6); flat SS setup +9.2 ps, FF hold +4.4 ps; every sign-off check passed but record, which had no row yet"
 026,2026-12-26,paddlefish_balance,sign-off,9.9,0,4.5,,0,4874,"SIGNOFF PASS with --record on the same layout (72 min), figures written to runs/signoff.csv; frozen 6 of 6 and goals 8 of 8 (15 cells added, 24 resized, 0 moved or removed, 96 nets routed again); equiv and rtl proved"
+027,2026-12-26,lane_ipv6,release,74.0,0,4.4,,0,5220,"SIGNOFF PASS under the release bars, lock check passing; release 1.3's release run, fresh clone of 6fc3375 beside the locked limits, empty build; ECO equal to run 024's"
+027,2026-12-26,route,release,44.8,0,3.3,,0,2263,"SIGNOFF PASS under the release bars, lock check passing; layout equal to release 1.1's"
+027,2026-12-26,paddlefish_balance,release,9.9,0,4.5,,0,4874,"SIGNOFF PASS under the release bars, lock check passing; trim equal to run 026's (15 cells added, 24 resized, 96 nets routed again); every own check PASS, flat SS setup +9.2 ps, FF hold +4.4 ps, SS skew 85.8 ps, FF 46.1 ps"
