@@ -76,6 +76,7 @@ ci-flow: global-place-lane
 	$(call check_floorplan,lane,$(call results,lane)/3_3_place_gp.def) | tee build/lane/ci_check_floorplan.txt
 	grep -q 'check-floorplan lane: PASS' build/lane/ci_check_floorplan.txt
 include ci.mk
+include lane_ports.mk
 include eco.mk
 include tools/eco.mk
 

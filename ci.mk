@@ -1,6 +1,6 @@
 # what runs on every landing
 .PHONY: ci ci-function ci-eco ci-views ci-early
-ci: ci-function ci-eco ci-flow equivalence-lane ci-early
+ci: lane-ports lane-ports-case ci-function ci-eco ci-flow equivalence-lane ci-early
 	$(MAKE) --no-print-directory check-floorplan-case CASE_DEF=$(call results,lane)/3_3_place_gp.def
 
 ci-function:

@@ -501,6 +501,14 @@ request order, one per request, and are never refused. A credit comes two or
 more cycles after its request and a response 29 or more cycles after it; any
 later timing is allowed.
 
+The lane registers ``core_rst_n`` once before using it, so ``in_ready``,
+``out_valid``, ``rreq_valid`` and ``cfg_ack`` are low after every ``core_clk``
+edge that follows an edge at which ``core_rst_n`` was low: from the second edge
+of a reset to the first edge after its release, both included. After that the
+clear keeps ``in_ready`` low, and ``rreq_valid``, ``out_valid`` and ``cfg_ack``
+rise only for headers taken and table accesses made after the release. The
+data outputs that go with them carry no meaning while their valid is low.
+
 Route ports
 ~~~~~~~~~~~
 

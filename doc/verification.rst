@@ -295,6 +295,53 @@ the patched RTL, which has no such miss. The patch adds 9.6% to the
 instructions of ``exceptions`` (18 to 20 us simulated) and 1.0% to the whole
 bench.
 
+Lane port bench
+---------------
+
+The lane is handed to integration as a hard block, so its own ports have
+rules that the chip's ports cannot always show. The top's request register
+takes a lane's ``rreq_valid`` only once it has seen that lane's ``in_ready``
+low and then high after a reset, which is after the lane's clear
+(``top_reset`` and ``top_arbiter``, read in the RTL). A lane whose request
+register were high in reset and in the cycle after the release would so reach
+neither the route nor any port of the chip, and no run of ``paddlefish_tb``
+can catch it: with the request register reset to 1 in a copy, the sign-off
+command's design and bench checks passed all nine runs.
+
+``lane_ports_tb`` drives the lane's ports alone, in the project's simulator
+(``make lane-ports``, part of ``make ci``). Three lanes of 2, 4 and 6 session
+ways run side by side, each with its own sender, route side and table
+accesses, through two core resets of 20 cycles: one from an unknown start and
+one while headers, requests and responses are in flight. Every header is four
+beats of random data, with random gaps before and inside headers, and egress
+is ready three cycles in four. The route side returns each credit 2 to 6
+cycles after its request and each response 29 to 45 cycles after it, in
+request order; in the second run it holds every credit back for 150 cycles
+after the twentieth header. Each lane's checks:
+
+- after every edge that follows an edge at which ``core_rst_n`` was low,
+  ``in_ready``, ``out_valid``, ``rreq_valid`` and ``cfg_ack`` are low, and
+  after that none of them is unknown;
+- ``in_ready`` stays low for at least the 256 cycles of the clear and rises
+  within 512;
+- no request comes before the header that it serves (requests since the
+  release never outnumber the headers taken), and they never exceed the 8
+  credits that the lane starts with plus those returned; while the credits
+  are held, 8 requests are open at once;
+- no egress beat comes before the response of its header;
+- every table access is answered exactly once within 100 cycles: refused
+  while the lane clears and for a session way numbered ``SESSION_WAYS``,
+  accepted for way 0, set 0, for the last way, set 255, and for rule 0, the
+  two session entries reading 0 after the clear;
+- at the end of the second run, headers taken, requests, responses and egress
+  beats are equal in number.
+
+``make lane-ports-case`` inverts the reset value of the request register in a
+copy of ``lane_request`` and requires the bench to fail with ``rreq_valid``
+high in reset. The bench checks counts and timing at the ports, not the
+results or data of the headers, which ``paddlefish_tb`` compares with its
+model; its headers are random data.
+
 Surviving mutants
 -----------------
 
